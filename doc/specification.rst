@@ -1,0 +1,313 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst    Lumpsucker-DM block specification
+.. ---------------------------------------------------------------------------
+
+============================
+Lumpsucker-DM specification
+============================
+
+1 Design
+========
+
+Lumpsucker-DM is the probabilistic-shaping distribution matcher of a 1.2T
+coherent DSP. It cuts the bit stream of the FEC encoder into blocks and turns
+each block into a codeword of 256 two-bit amplitude indices whose composition
+is exactly one of 64 multisets of the active rate mode. The chip carries
+sixteen such blocks, which together shape 136 GBd dual-polarization PCS-64QAM
+as four streams of amplitude indices. Sign bits bypass the block.
+
+The block is implemented in ASAP7 at 1.0625 GHz (941 ps) and contains eight
+identical hardened partitions (``lsdm_part``) under a top (``lsdm_top``) whose
+own logic sits in a central spine. Each partition holds five SRAM macros of
+the shapes 256x32 and 128x64, 40 in the block. The 256x64 shape is withdrawn
+in this memory release and is never instantiated.
+
+The ports, the register map and the handshakes are given in the interface
+specification. This document gives the function, the schedule, the clocks and
+resets, and the physical plan.
+
+1.1 Main figures
+----------------
+
+The main figures of the block are listed below. ``LANES`` is the number of
+arithmetic-coding lanes in each partition (section 6.1).
+
+============================  =====================  ==========================
+Figure                        Value                  Note
+============================  =====================  ==========================
+Clock ``dsp_clk``             1.0625 GHz (941 ps)    136 GBd over 128 symbols
+Clock ``reg_clk``             125 MHz                asynchronous
+Partitions                    8                      two rows of four
+Lanes per partition           ``LANES``              3 or 4
+Contexts per partition        4 x ``LANES``          one codeword each
+Codeword length               256 amplitudes         2 bits each
+Throughput                    8 x ``LANES`` ampl.    per ``dsp_clk`` cycle
+Interval width W              20 bits
+Reciprocal width              31 bits                scale 2^30
+SRAM macros                   40                     five per partition
+============================  =====================  ==========================
+
+2 Data flow
+===========
+
+2.1 Input stream and blocks
+---------------------------
+
+The input is a stream of bits carried 64 at a time on ``fec_data``. Bit
+``fec_data[0]`` of a word comes first in the stream. The stream is cut into
+blocks that follow each other with no gap. A block holds a 6-bit prefix
+followed by a payload of k bits. The first bit of the block is bit 0 of the
+prefix. The prefix and the active mode select one multiset (row
+``64 * mode + prefix`` of the composition table), and the row gives k, so a
+block is 6 + k bits long. k is at most 511.
+
+Blocks are numbered n = 0, 1, 2, ... from the end of a ``dsp_clk`` reset.
+The mode is sampled once for each block, when the prefix splitter starts it.
+A change of ``CTRL.mode`` therefore takes effect at the next block boundary.
+``CTRL.enable`` is sampled at the same point, so a block that has started is
+always completed.
+
+2.2 Dealing
+-----------
+
+Each partition runs ``LANES`` lanes, and each lane interleaves four codewords,
+so a partition holds C = 4 x ``LANES`` contexts. Block n is dealt to
+partition (n div C) mod 8 and to context n mod C there. Each partition
+therefore takes C consecutive blocks in turn. A group is one codeword in each
+context of a partition. All contexts of a partition start a group together and
+then advance one amplitude every four cycles, so a group lasts 1,024 cycles.
+
+2.3 Prefix splitter
+-------------------
+
+The splitter in the top reads the prefix of each block, samples the mode,
+looks up k in its own copy of the bit counts (256 rows of 9 bits, written
+together with the composition table) and advances by 6 + k bits. It sends the
+block to its partition as max(1, ceil(k / 64)) payload words. Payload bit i is
+bit i mod 64 of word i div 64, and bits past k in the last word are zero. The
+mode, the prefix and the context travel as side-band fields of the first word,
+so a block costs no header cycle.
+
+The splitter starts a block only when the block's context has a free pending
+slot in its partition (section 2.5), and sends a word only against a credit
+for the partition's input buffer. A pending slot is free from the group start
+that took its previous contents.
+
+2.4 Output
+----------
+
+The output is a stream of 64-bit beats on ``map_data``. Each beat holds 32
+amplitudes, and amplitude i of a beat is ``map_data[2i+1:2i]``. The codewords
+leave in block order, each as eight consecutive beats, and beat j of a
+codeword holds its amplitudes 32j to 32j + 31. The frame assembler takes the
+partitions in turn, 32 x ``LANES`` beats from each, with no idle cycle between
+partitions while ``map_ready`` is high.
+
+2.5 Multiset lookup and pending slots
+-------------------------------------
+
+The first word of a block starts a lookup of the composition table at address
+``{mode, prefix}``. The entry is written into the pending slot of the block's
+context. The ring of the lanes takes all pending slots at a group start, so a
+lookup never disturbs a running codeword. Register accesses to the table use
+only cycles with no lookup, so the lookup latency is fixed (section 5).
+
+2.6 Bit store
+-------------
+
+Each context keeps the payload words of its blocks in a circular store of nine
+64-bit words. A word is freed when the lane has taken all its bits. The words
+of the next block are written while the current codeword consumes the earlier
+ones. A lane that has used all payload bits of its block shifts in zeros.
+
+3 Arithmetic coding
+===================
+
+3.1 Composition entry
+---------------------
+
+A composition entry holds the counts n0, n1 and n2 of amplitudes 0 to 2, the
+payload length k and the initial interval R0. The count of amplitude 3 is
+n3 = 256 - n0 - n1 - n2. A valid entry has n0 + n1 + n2 <= 256 and
+2^19 <= R0 < 2^20. The register port refuses any other entry (interface
+specification, section 4).
+
+3.2 Step
+--------
+
+The state of a codeword is its interval R (W = 20 bits), its offset V
+(20 bits) and its remaining counts c0 to c3. It starts with R = R0, counts
+n0 to n3, and V holding a zero followed by the first 19 payload bits, the
+first payload bit as the most significant. The invariant V < R holds
+throughout.
+
+Step t (t = 0 to 255) has m = 256 - t amplitudes left and uses the interval
+table entry ``recip[t]``, which holds floor(2^30 / m). It runs as follows.
+
+1. u = floor(R x recip[t] / 2^30).
+2. B0 = 0, B1 = u x c0, B2 = u x (c0 + c1), B3 = u x (c0 + c1 + c2).
+3. h is the highest amplitude whose remaining count is nonzero. The amplitude
+   s is the highest j <= h with Bj <= V. The top of its interval is R when
+   s = h and B(s+1) otherwise.
+4. V' = V - Bs and R' = top - Bs. The count cs is reduced by one.
+5. R' is shifted left by its leading zeros z within W bits, so that it lies in
+   [2^19, 2^20). V' is shifted left by the same z, and the next z payload bits
+   enter at the bottom, the earliest as the most significant.
+6. s is the amplitude of step t.
+
+Because the truncation slack R - B(h+1) always goes to an amplitude that still
+has a count, no count wraps and every codeword meets its composition exactly.
+With R >= 2^19 and recip[t] >= 2^22, u is at least 2^11, so z is at most 8.
+
+3.3 Decodability and the payload length
+---------------------------------------
+
+Truncation widens the interval of the slack amplitude h. If the widest final
+interval of a multiset could hold two payloads, two payloads would give the
+same codeword. The payload length k of every table row therefore satisfies
+
+   k <= log2(256! / (n0! n1! n2! n3!)) - sum over a of log2(F_a)
+
+with F_a = product over j = 1 to n_a of (1 + M_a^2 (2^-19 + 2^-30) / j) and
+M_a = n0 + ... + n_a, the most amplitudes left while a is the slack amplitude.
+F_a bounds the growth of every interval in which amplitude a takes the slack,
+so the bound holds for every codeword. The reference model's table generator
+applies it, and its inverse matcher recovers the payload of random blocks and
+of the all-zero and all-one payloads of every row.
+
+4 Group schedule
+================
+
+4.1 Group start
+---------------
+
+A partition starts a group when all four conditions hold:
+
+* the previous group has run its 256 steps;
+* every context has its pending slot loaded;
+* every context has all payload words of its block in its bit store;
+* the reorder bank that the group will write holds no unread word.
+
+Waiting for the whole payload keeps a lane from shifting in stale bits when
+the input pauses. Waiting for the bank keeps output back-pressure from
+overwriting a group that has not been read. At full rate all four conditions
+are met before the previous group ends.
+
+4.2 Reorder store and swap
+--------------------------
+
+The partition holds two 128x64 banks used as a double buffer. The lanes write
+one bank while the output reads the other, and no bank is read and written in
+the same cycle. A word holds 32 amplitudes of one codeword, and codeword c of
+a group occupies words 8c to 8c + 7. A staging queue of up to C words absorbs
+the burst in which all contexts complete a word within four cycles. The swap
+is the cycle after the queue writes the last word of a group, about 17 cycles
+after the last step.
+
+5 Fixed latencies
+=================
+
+Two latencies are fixed and equal in the RTL and the reference model. Cycles
+are ``dsp_clk`` cycles.
+
+===========================================  ========  ===========
+Latency                                      Value     Required
+===========================================  ========  ===========
+Prefix at the partition port to context load 4         5 at most
+Buffer swap to first amplitude at map_data   6         8 at most
+===========================================  ========  ===========
+
+The first is counted from the cycle in which the first word of a block is on
+the partition's ``blk_`` port to the first cycle in which its pending slot
+holds the entry. Its stages are the input register, the SRAM read, the output
+register and the slot write.
+
+The second is counted from the cycle in which the read bank changes to the
+cycle in which ``map_valid`` is high with the first beat of that group, when
+the assembler is waiting for this partition with its credits granted, the
+output is idle and ``map_ready`` is high. Its stages are the read address, the
+SRAM read, the partition's output register, the spine register, the
+assembler's input register and the ``map_data`` register. It is the same for
+every partition.
+
+6 Partition
+===========
+
+6.1 Lanes
+---------
+
+A lane is a four-stage ring, and each codeword's state travels with it. The
+four stages are the four parts of the step in section 3.2: the multiply by
+the reciprocal, the boundaries, the selection and the renormalization. The
+recurrence has exactly four cycles and is the block's critical loop. The step
+counter of the partition drives one read of the interval table for each step,
+which serves all lanes.
+
+``LANES`` is set to 3 or 4 after the first synthesis, to the value whose
+partition cell count comes nearest 22,500, and the chip's block count follows.
+
+6.2 Memories
+------------
+
+The five macros of each partition are listed below.
+
+===================  ==================  =====  ================================
+Use                  Macro               Count  Access
+===================  ==================  =====  ================================
+Composition table    fakeram7_256x32     2      low and high word, read together
+Interval table       fakeram7_256x32     1      one read every four cycles
+Reorder store        fakeram7_128x64     2      one bank written, one read
+===================  ==================  =====  ================================
+
+Every macro sits behind a wrapper (``lsdm_sram_256x32``, ``lsdm_sram_128x64``)
+with the project's own behavioral model. The macro views are typical only, so
+they carry a 10% derate.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other.
+
+==========  ===========  ===============================================
+Clock       Frequency    Domain
+==========  ===========  ===============================================
+dsp_clk     1.0625 GHz   datapath, partitions, control registers
+reg_clk     125 MHz      register port only, in the top
+==========  ===========  ===============================================
+
+Mode ``func`` times both clocks at speed. Mode ``shift`` times every clock at
+100 MHz with ``scan_en`` high. Timing is closed at SS (0.63 V, 100 C) with hold
+also at FF, with 28 ps setup and 8 ps hold uncertainty and 5% OCV.
+
+7.2 Resets
+----------
+
+Each clock has an active-low reset (``dsp_rst_n``, ``reg_rst_n``), which is
+asynchronous at the pin, synchronized in the top, and applied synchronously.
+Each reset must be held low for at least 32 ns, which is four ``reg_clk``
+cycles and 34 ``dsp_clk`` cycles. This lets the other domain see it through a
+two-stage synchronizer in every case.
+
+A ``dsp_clk`` reset clears the splitter, the partitions' traffic, the
+assembler, the control and status registers and the flags. The block number n
+restarts at 0. The composition and interval tables and the bit-count copy keep
+their contents, so the host must set ``CTRL`` again but need not reload the
+tables. While it lasts, ``fec_ready`` and ``map_valid`` are low and
+``reg_ack`` stays low. A register request that is held when it ends is carried
+out from its start.
+
+A ``reg_clk`` reset clears the register port. ``reg_ack`` is low while it
+lasts. A transfer that it cuts may or may not have taken effect, so the host
+repeats it. The datapath is not disturbed.
+
+7.3 Scan
+--------
+
+Scan is full, with chains of at most 1,500 flops that stay in one clock
+domain. Each partition has 12 chains and the top has four of its own, three
+on ``dsp_clk`` and one on ``reg_clk``. Clock gates (``lsdm_clock_gate``) pass
+the clock while ``scan_en`` is high. Synchronizers (``lsdm_sync``) are
+wrapped, and no chain ends on a first synchronizer stage.
