@@ -1,0 +1,167 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst    Review findings against the plan
+.. ---------------------------------------------------------------------------
+
+==============================
+Lumpsucker-DM design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it. They worked concrete cases through the plan and
+recomputed its budgets. Each finding below gives the failing case, its
+severity, the fix that the specification now carries and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Counts (3, 3, 0, 0) at n = 6 and W = 24: B2 = B3, so a V in the
+       truncation slack [B3, R) selects amplitude 3, whose count is zero. The
+       count wraps and R' needs more shift than planned. A zero R0 fails
+       alike.
+     - high
+     - The highest amplitude with a nonzero count takes the top of the
+       interval, and boundaries above it are masked (specification 3.2).
+       Rows with counts above 256 or R0 outside [2^19, 2^20) are refused.
+     - Bench case ``slack``, composition check of every codeword in the
+       model, refused-write runs.
+   * - R2
+     - With small k or long ``map_ready`` back-pressure, the header of group
+       g+2 reaches a partition while group g still runs, and its context
+       load overwrites a running codeword.
+     - high
+     - Each context has a pending slot that the ring takes at a group start.
+       The splitter starts a block only against a free slot
+       (specification 2.3, 2.5).
+     - Bench cases ``smallk`` (k = 0) and long back-pressure runs.
+   * - R3
+     - Mode A runs, a block cut with A's k waits for a credit, the host
+       selects B and rewrites row {A, 5}. The waiting block reads the new
+       row, unflagged. An interval write during a stall changes the
+       remaining steps of a group.
+     - high
+     - Blocks are counted in flight for their mode, and writes to a mode
+       that is active or in flight, and interval writes while enabled, busy
+       or in flight, are refused and flagged (interface 2.3).
+     - Bench runs with a mode switch under back-pressure and an interval
+       write during a stall.
+   * - R4
+     - The staging queue drains the group's last words until about 16
+       cycles after the last step, so a swap at the group end collides with
+       writes to the same bank.
+     - medium
+     - The swap is the cycle after the queue writes the group's last word
+       (specification 4.2).
+     - Fixed-latency probe, assertion that no bank is read and written in
+       one cycle.
+   * - R5
+     - A header cycle plus ceil(k/64) words a block costs 9 cycles at
+       k = 457 against 8, and an 8-word bit store delays the next group.
+     - medium
+     - Header fields travel as side-band bits of the first word, and the bit
+       store has nine words a context (specification 2.3, 2.6).
+     - Bench workload at the top-rate mode (k of 490 or more) with its
+       throughput figure.
+   * - R6
+     - With ``LANES`` = 3, dealing fixed at 16 contexts sends blocks to
+       contexts that do not exist.
+     - medium
+     - Block n goes to partition (n div C) mod 8 and context n mod C, with
+       C = 4 x ``LANES`` (specification 2.2). The advice to keep
+       ``LANES`` = 4 is not adopted, because the requirements let the lane
+       count follow trial synthesis.
+     - Bench and model at the chosen ``LANES``, output order check.
+   * - R7
+     - The flops alone of the first estimate exceed its 27,000 cells and
+       its outline.
+     - high
+     - The outline is derived from the first synthesis, and utilization is
+       counted as sign-off counts it.
+     - First-synthesis cell count and derived floorplan, recorded in the
+       run table.
+   * - R8
+     - A 24 x 31 multiply at SS needs about 868 ps against 866 ps after
+       uncertainty and OCV.
+     - medium
+     - W is 20, and u may pass to the next stage in carry-save form.
+     - Placed timing of the partition at SS.
+   * - R9
+     - The size check allows 1.5 times the locked cell count, three times
+       the planned cells.
+     - medium
+     - Kept. The locked count is a ceiling, and the sizing rule of
+       specification 6.1 with the recorded counts holds the design to its
+       planned size.
+     - Cell counts recorded at each synthesis.
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each was entered into the
+specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - W = 20, counts (251, 5, 0, 0), R0 = 2^19. The slack widens the
+       intervals of amplitude 1 until one holds 253 payloads while only 252
+       codewords follow, so two payloads give one codeword. Composition
+       checks still pass.
+     - high
+     - k obeys the bound of specification 3.3, which the table generator
+       applies. The model's inverse matcher checks the all-zero, all-one
+       and random payloads of every row.
+     - Model self-check over every row.
+   * - S2
+     - k = 500 and the input pauses for 600 cycles after two words of the
+       last context. The group starts on loaded slots alone, and the lane
+       runs out of payload after about 54 steps and shifts in stale bits.
+     - high
+     - A group starts only when every context holds all words of its block
+       (specification 4.1).
+     - Bench run with long ``fec_valid`` gaps.
+   * - S3
+     - ``map_ready`` stays low after a swap. The next group ends, the swap
+       follows and the following group overwrites the unread bank, or the
+       staging queue overflows if the swap is delayed.
+     - high
+     - A group starts only when the bank that it will write holds no unread
+       word (specification 4.1).
+     - Bench run with long ``map_ready`` back-pressure.
+   * - S4
+     - The splitter has sampled mode 0 and looked up k, waiting for a free
+       slot. The host selects mode 1, sees mode 0 drained and rewrites row
+       {0, p}. The partition then loads a composition that does not match
+       the cut.
+     - high
+     - A block counts in flight from the cycle after the splitter samples
+       its mode until its lookup, for refusals and for ``STATUS``
+       (interface 2.3).
+     - Bench run that switches mode under back-pressure and rewrites the
+       old mode at once.
+   * - S5
+     - ``dsp_rst_n`` is asserted alone during a table write. Acknowledging
+       reports a lost write, and returning to idle hangs a host that holds
+       ``reg_req``.
+     - high
+     - ``reg_ack`` stays low during a ``dsp_clk`` reset, and a request
+       still held is carried out from its start when the reset ends
+       (specification 7.2).
+     - Bench runs with resets in each phase of a register transfer.
