@@ -59,7 +59,9 @@ blocks that follow each other with no gap. A block holds a 6-bit prefix
 followed by a payload of k bits. The first bit of the block is bit 0 of the
 prefix. The prefix and the active mode select one multiset (row
 ``64 * mode + prefix`` of the composition table), and the row gives k, so a
-block is 6 + k bits long. k is at most 511.
+block is 6 + k bits long. k is at most 511. Full rate needs 6 + k <= 512,
+because a block is due every 8 cycles at ``LANES`` = 4, so the table generator
+keeps k at 506 or less.
 
 Blocks are numbered n = 0, 1, 2, ... from the end of a ``dsp_clk`` reset.
 The mode is sampled once for each block, when the prefix splitter starts it.
@@ -116,7 +118,8 @@ only cycles with no lookup, so the lookup latency is fixed (section 5).
 -------------
 
 Each context keeps the payload words of its blocks in a circular store of nine
-64-bit words. A word is freed when the lane has taken all its bits. The words
+64-bit words. A word is freed when its last bit has entered the lane's bit
+window. The words
 of the next block are written while the current codeword consumes the earlier
 ones. A lane that has used all payload bits of its block shifts in zeros.
 
@@ -155,8 +158,8 @@ table entry ``recip[t]``, which holds floor(2^30 / m). It runs as follows.
    enter at the bottom, the earliest as the most significant.
 6. s is the amplitude of step t.
 
-Because the truncation slack R - B(h+1) always goes to an amplitude that still
-has a count, no count wraps and every codeword meets its composition exactly.
+Because the truncation slack, the part of R above u x m, always goes to an
+amplitude that still has a count, no count wraps and every codeword meets its composition exactly.
 With R >= 2^19 and recip[t] >= 2^22, u is at least 2^11, so z is at most 8.
 
 3.3 Decodability and the payload length
@@ -171,7 +174,8 @@ same codeword. The payload length k of every table row therefore satisfies
 with F_a = product over j = 1 to n_a of (1 + M_a^2 (2^-19 + 2^-30) / j) and
 M_a = n0 + ... + n_a, the most amplitudes left while a is the slack amplitude.
 F_a bounds the growth of every interval in which amplitude a takes the slack,
-so the bound holds for every codeword. The reference model's table generator
+so the bound holds for every codeword. A multiset with a single codeword gets
+k = 0, where the bound itself is negative. The reference model's table generator
 applies it, and its inverse matcher recovers the payload of random blocks and
 of the all-zero and all-one payloads of every row.
 

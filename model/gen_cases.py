@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py    Test-case generator for the top-level testbench
+# ----------------------------------------------------------------------------
+
+import argparse
+import itertools
+import pathlib
+import random
+import sys
+import time
+from dataclasses import dataclass
+
+# Keep the source folder free of bytecode caches
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import lsdm_model as model
+
+SEED      = 1
+NO_SWITCH = 0xFFFFFFFF
+
+
+# ----------------------------------------------------------------------------
+# Case definitions
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Segment:
+    mode: int
+    rounds: int
+    prefixes: tuple
+    patterns: dict
+
+
+ALL_PREFIXES   = tuple(range(model.ROWS_PER_MODE))
+RANDOM_ONLY    = {"random": 1}
+PATTERN_MIX    = {"random": 6, "zeros": 1, "ones": 1, "alternate": 1}
+SLACK_PREFIXES = model.SLACK_PREFIXES * 40 + ALL_PREFIXES
+SLACK_MIX      = {"ones": 3, "random": 1}
+
+CASES = {
+    "basic":      [Segment(0, 2, ALL_PREFIXES, RANDOM_ONLY)],
+    "workload":   [Segment(3, 5, ALL_PREFIXES, RANDOM_ONLY)],
+    "smallk":     [Segment(0, 2, model.SMALL_K_PREFIXES, PATTERN_MIX)],
+    "slack":      [Segment(0, 2, SLACK_PREFIXES, SLACK_MIX)],
+    "modeswitch": [Segment(1, 2, ALL_PREFIXES, RANDOM_ONLY), Segment(2, 2, ALL_PREFIXES, RANDOM_ONLY)],
+    "mixed":      [Segment(2, 3, ALL_PREFIXES, PATTERN_MIX)],
+}
+
+
+# ----------------------------------------------------------------------------
+# Block streams
+# ----------------------------------------------------------------------------
+
+def make_payload(rng, k, pattern):
+    if k == 0 or pattern == "zeros":
+        return 0
+    if pattern == "ones":
+        return (1 << k) - 1
+    if pattern == "alternate":
+        return int("01" * k, 2) & ((1 << k) - 1)
+    return rng.getrandbits(k)
+
+
+def pick_pattern(rng, patterns):
+    names = sorted(patterns)
+    return rng.choices(names, weights=[patterns[name] for name in names])[0]
+
+
+def make_block(rng, table, mode, prefix, patterns):
+    k = table[model.ROWS_PER_MODE * mode + prefix].k
+    payload = make_payload(rng, k, pick_pattern(rng, patterns))
+    return model.Block(mode, prefix, payload, k)
+
+
+def align_tail(rng, table, blocks, segment, start):
+    # Pick the prefixes of the last blocks so that the segment ends on a word
+    # boundary. The stream then holds no partial block at its end, and a mode
+    # switch lands on the first bit of a word.
+    by_length = {}
+    for prefix in sorted(set(segment.prefixes)):
+        length = model.PREFIX_BITS + table[model.ROWS_PER_MODE * segment.mode + prefix].k
+        by_length.setdefault(length, []).append(prefix)
+    lengths = sorted(by_length)
+
+    for tail in range(0, 13):
+        kept = blocks[: len(blocks) - tail]
+        head = start + sum(block.length for block in kept)
+        for combination in itertools.combinations_with_replacement(lengths, tail):
+            if (head + sum(combination)) % model.WORD_BITS == 0:
+                prefixes = [rng.choice(by_length[length]) for length in combination]
+                rng.shuffle(prefixes)
+                return kept + [make_block(rng, table, segment.mode, p, segment.patterns) for p in prefixes]
+    raise ValueError("no prefix choice aligns the segment")
+
+
+def make_blocks(rng, table, segments):
+    blocks = []
+    boundaries = []
+    position = 0
+    for segment in segments:
+        count = segment.rounds * model.ROUND_BLOCKS
+        chosen = [make_block(rng, table, segment.mode, rng.choice(segment.prefixes), segment.patterns) for _ in range(count)]
+        chosen = align_tail(rng, table, chosen, segment, position)
+        boundaries.append((len(blocks), position))
+        blocks += chosen
+        position += sum(block.length for block in chosen)
+    return blocks, boundaries
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def build_case(name, segments, rng, table):
+    writes = model.setup_writes(table, segments[0].mode)
+    registers = model.RegisterFile()
+    for address, data in writes:
+        registers.write(address, data)
+    if registers.flags:
+        raise AssertionError(f"{name}: setup raised flags {registers.flags:#x}")
+    if registers.table() != table or registers.recip_table() != model.RECIP:
+        raise AssertionError(f"{name}: tables read back differ")
+
+    blocks, boundaries = make_blocks(rng, table, segments)
+    words, bits = model.pack_stream(blocks)
+    if bits != model.WORD_BITS * len(words):
+        raise AssertionError(f"{name}: stream does not end on a word")
+
+    # Mode of each block as the splitter samples it
+    switch_blocks = [first for first, _ in boundaries]
+    modes = [segment.mode for segment in segments]
+
+    def mode_of_block(n):
+        index = sum(1 for first in switch_blocks if first <= n) - 1
+        return modes[index]
+
+    # Re-cut the stream from its words with the tables read back
+    cut, used = model.cut_stream(words, registers.table(), mode_of_block)
+    if used != bits or [(b.mode, b.prefix, b.payload, b.k) for b in cut] != [(b.mode, b.prefix, b.payload, b.k) for b in blocks]:
+        raise AssertionError(f"{name}: cut stream differs from the blocks")
+
+    codewords = model.run_blocks(registers.table(), cut)
+    for block, codeword in zip(cut, codewords):
+        row = table[model.ROWS_PER_MODE * block.mode + block.prefix]
+        if model.decode(row, codeword.amplitudes).payload != block.payload:
+            raise AssertionError(f"{name}: round trip failed at block start {block.start}")
+
+    beats = model.frame_output([codeword.amplitudes for codeword in codewords])
+    if len(beats) != model.WORDS_PER_CODEWORD * len(cut):
+        raise AssertionError(f"{name}: blocks left out of the output")
+
+    switch_word = NO_SWITCH
+    switch_ctrl = 0
+    if len(segments) > 1:
+        first, start = boundaries[1]
+        switch_word = start // model.WORD_BITS
+        previous = cut[first - 1]
+        if start % model.WORD_BITS or previous.start + model.PREFIX_BITS > model.WORD_BITS * switch_word:
+            raise AssertionError(f"{name}: switch block is not word aligned")
+        switch_ctrl = model.ctrl_word(True, segments[1].mode)
+
+    return {
+        "writes": writes,
+        "words": words,
+        "beats": beats,
+        "sizes": [len(writes), len(words), len(beats), switch_word, switch_ctrl],
+        "blocks": cut,
+        "slack_steps": sum(codeword.slack_steps for codeword in codewords),
+    }
+
+
+def save_case(folder, case):
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "setup.hex", [address << 32 | data for address, data in case["writes"]], 12)
+    write_lines(folder / "stream.hex", case["words"], 16)
+    write_lines(folder / "expect.hex", case["beats"], 16)
+    write_lines(folder / "sizes.hex", case["sizes"], 8)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def print_tables(table):
+    print("mode  k range    mean k  mean loss (bits)")
+    for mode in range(model.MODES):
+        rows = model.mode_rows(table, mode)
+        ks = [row.k for row in rows]
+        loss = sum(model.coding_loss(row) for row in rows) / len(rows)
+        print(f"{mode:4d}  {min(ks):3d} - {max(ks):3d}  {sum(ks) / len(ks):6.1f}  {loss:6.3f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the top-level testbench.")
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--seed", type=int, default=SEED)
+    arguments = parser.parse_args()
+
+    started = time.time()
+    table = model.build_tables()
+
+    print(f"LANES {model.LANES}, {model.ROUND_BLOCKS} blocks a round, seed {arguments.seed}")
+    print_tables(table)
+    print()
+    print("case        blocks  words  beats  switch word  slack steps")
+
+    # Each case has its own generator, so a case does not change when another
+    # one is added or edited.
+    for index, (name, segments) in enumerate(CASES.items()):
+        rng = random.Random(1000 * arguments.seed + index)
+        case = build_case(name, segments, rng, table)
+        save_case(arguments.out / name, case)
+        switch = case["sizes"][3]
+        switch_text = "-" if switch == NO_SWITCH else str(switch)
+        print(f"{name:10s}  {len(case['blocks']):6d}  {len(case['words']):5d}  {len(case['beats']):5d}  {switch_text:>11s}  {case['slack_steps']:11d}")
+
+    print(f"\ngeneration took {time.time() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
