@@ -1,0 +1,187 @@
+# -----------------------------------------------------------------------------
+# Makefile    Build, check and sign-off of Lumpsucker-DM
+# -----------------------------------------------------------------------------
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD ?= build
+
+include flow/tech.mk
+include tools/tools.mk
+
+# =============================================================================
+# Designs
+# =============================================================================
+
+# $(call json_words,FILE,KEY...): a string or list of a design's JSON
+json_words = $(or $(shell python3 -c 'import functools, json, sys; \
+  value = functools.reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+  print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2)), \
+  $(error cannot read $(2) from $(1)))
+
+PART_DESIGN := designs/lsdm_part.json
+TOP_DESIGN  := design.json
+PART_FILES  := $(call json_words,$(PART_DESIGN),files)
+TOP_FILES   := $(call json_words,$(TOP_DESIGN),files)
+
+PART_DIR := $(BUILD)/lsdm_part
+TOP_DIR  := $(BUILD)/lsdm_top
+
+PART_SDC := constraints/lsdm_part.func.sdc
+TOP_SDC  := constraints/lsdm_top.func.sdc
+
+PART_NETLIST := $(PART_DIR)/synth.v
+TOP_NETLIST  := $(TOP_DIR)/synth.v
+
+CHECK_256X64 := python3 scripts/check_no_256x64.py
+SIGNOFF_SDC  := $(SIGNOFF_SDC_DIR)/sdc.tcl
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# $(call stamp,STAMP,FILES,SETTINGS): STAMP is rewritten only when the content
+# of FILES or the SETTINGS text changes, so a stage that depends on it is
+# redone on content and never on dates alone.
+define stamp
+$(shell mkdir -p $(dir $(1)))$(file >$(1).settings,$(3))
+@sha256sum $(2) $(1).settings > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+endif
+
+# Views of the placed partition, when the layout has made them
+PART_VIEW_SLOW ?= $(PART_DIR)/lsdm_part.slow.lib
+
+# Every DEF that a layout stage writes is checked for the withdrawn shape
+# before the stage's target counts as made.
+LAYOUT_STAGES ?= 1_floorplan 2_scan 3_grid 4_global_place 5_placed
+
+%.def.checked: %.def
+	$(CHECK_256X64) $<
+	touch $@
+
+floorplan-part: $(PART_DIR)/1_floorplan.def.checked
+floorplan-top: $(TOP_DIR)/1_floorplan.def.checked
+place-part: $(foreach stage,$(LAYOUT_STAGES),$(PART_DIR)/$(stage).def.checked)
+place-top: $(foreach stage,$(LAYOUT_STAGES),$(TOP_DIR)/$(stage).def.checked)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+.PHONY: synth-part synth-top
+
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(PART_DIR)/synth.stamp: FORCE
+	$(call stamp,$@,$(PART_FILES) $(PART_SDC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW) $(MACRO_LIBERTY), \
+	  $(call synthesize,lsdm_part,$(PART_DIR),$(PART_FILES),$(PART_SDC),,) $(SYNTH_VERSION))
+
+$(PART_NETLIST): $(PART_DIR)/synth.stamp
+	$(call synthesize,lsdm_part,$(PART_DIR),$(PART_FILES),$(PART_SDC),,)
+	$(CHECK_256X64) $@
+	cat $(PART_DIR)/synth.figures
+
+# The top is built with the partition as a black box, timed by the
+# partition's slow view where the layout has written one.
+TOP_BOX_LIBERTY = $(wildcard $(PART_VIEW_SLOW))
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW) $(MACRO_LIBERTY) \
+	  $(TOP_BOX_LIBERTY), \
+	  $(call synthesize,lsdm_top,$(TOP_DIR),$(TOP_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY)) $(SYNTH_VERSION))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.stamp
+	$(call synthesize,lsdm_top,$(TOP_DIR),$(TOP_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY))
+	$(CHECK_256X64) $@
+	cat $(TOP_DIR)/synth.figures
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+.PHONY: equiv-part
+
+equiv-part: $(PART_DIR)/equiv/passed
+
+$(PART_DIR)/equiv.stamp: FORCE | $(PART_NETLIST)
+	$(call stamp,$@,$(PART_NETLIST) $(PART_FILES) tools/equiv.sh tools/equiv_job.yaml.in, \
+	  $(EQUIV_VERSION) $(LIBERTY_SLOW) $(MACRO_LIBERTY))
+
+$(PART_DIR)/equiv/passed: $(PART_DIR)/equiv.stamp
+	rm -f $@
+	$(call prove_equal,lsdm_part,$(PART_NETLIST),$(PART_DIR)/stages,$(PART_FILES),dsp_clk,$(PART_DIR)/equiv)
+	touch $@
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+.PHONY: check-256x64
+
+# The check must refuse the hand-written bad case before its verdict on the
+# builds counts.
+check-256x64: $(PART_NETLIST) $(TOP_NETLIST)
+	status=0; $(CHECK_256X64) tests/cases/no256x64 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-256x64: the bad case was not refused (exit $$status)"; exit 1; fi
+	$(CHECK_256X64) $(wildcard $(PART_DIR)/*.v $(PART_DIR)/*.def $(PART_DIR)/*.def.gz \
+	  $(TOP_DIR)/*.v $(TOP_DIR)/*.def $(TOP_DIR)/*.def.gz)
+
+# =============================================================================
+# Model and testbench
+# =============================================================================
+
+.PHONY: model bench
+
+model:
+	python3 model/gen_cases.py --out tests/cases && python3 model/check_model.py
+
+bench:
+	tb/run_bench.sh
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+.PHONY: early-part early-top signoff signoff-part signoff-top
+
+# Constraints and taps of each level on its netlist, before layout
+early-part: $(PART_NETLIST)
+	signoff run signoff/lsdm_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	  --early $(PART_NETLIST) --out $(BUILD)/signoff/lsdm_part.early
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/lsdm_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/lsdm_top.early
+
+# The whole sign-off of each level, the partition first. The layout make file
+# gives the rules for the final database, GDS and views of each level.
+PART_FINAL ?= $(PART_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/lsdm_part.lef
+TOP_FINAL  ?= $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
+  $(foreach corner,slow typical fast,$(PART_DIR)/lsdm_part.$(corner).lib)
+
+signoff: signoff-top
+
+signoff-part: $(PART_NETLIST) $(PART_FINAL) check-256x64
+	signoff run signoff/lsdm_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/lsdm_part
+
+signoff-top: signoff-part $(TOP_NETLIST) $(TOP_FINAL) check-256x64
+	signoff run signoff/lsdm_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/lsdm_top

@@ -1,0 +1,86 @@
+# -----------------------------------------------------------------------------
+# lsdm_part.func.sdc    Partition constraints, functional mode
+# -----------------------------------------------------------------------------
+
+# Times in ps, capacitance in fF
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+create_clock -name dsp_clk -period 941 [get_ports dsp_clk]
+set_clock_uncertainty -setup 28 [get_clocks dsp_clk]
+set_clock_uncertainty -hold  8  [get_clocks dsp_clk]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Shift is timed in its own mode, so the functional mode holds the scan enable
+# low and times no path through the scan inputs of the flops.
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Variation
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM views are typical only, so their delays carry twice the margin.
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+# A top register drives each input through a mid-size buffer. Each output
+# sees a top buffer pin and the spine wire to it.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# =============================================================================
+# Port budgets on dsp_clk
+# =============================================================================
+
+# Every port is registered inside. The spine outside a pin takes 500 ps
+# (top register, repeated wire, skew against this view), which leaves the
+# partition 413 ps from pin to register after uncertainty.
+source /opt/signoff/sdc.tcl
+set dsp_edge [at_mean_arrival dsp_clk]
+
+# Reset
+set_input_delay {*}$dsp_edge -max 500 [get_ports dsp_rst_n]
+set_input_delay {*}$dsp_edge -min 0   [get_ports dsp_rst_n]
+
+# Block bus
+set block_inputs  [get_ports {blk_valid blk_first blk_last blk_mode blk_prefix blk_context blk_data}]
+set block_outputs [get_ports {blk_word_credit blk_slot_credit blk_lookup blk_lookup_mode}]
+set_input_delay  {*}$dsp_edge -max 500 $block_inputs
+set_input_delay  {*}$dsp_edge -min 0   $block_inputs
+set_output_delay {*}$dsp_edge -max 500 $block_outputs
+set_output_delay {*}$dsp_edge -min 0   $block_outputs
+
+# Output words
+set_input_delay  {*}$dsp_edge -max 500 [get_ports amp_credit]
+set_input_delay  {*}$dsp_edge -min 0   [get_ports amp_credit]
+set_output_delay {*}$dsp_edge -max 500 [get_ports {amp_valid amp_data}]
+set_output_delay {*}$dsp_edge -min 0   [get_ports {amp_valid amp_data}]
+
+# Table access
+set table_inputs  [get_ports {cfg_req cfg_write cfg_table cfg_addr cfg_wdata}]
+set table_outputs [get_ports {cfg_done cfg_rdata cfg_busy cfg_parity}]
+set_input_delay  {*}$dsp_edge -max 500 $table_inputs
+set_input_delay  {*}$dsp_edge -min 0   $table_inputs
+set_output_delay {*}$dsp_edge -max 500 $table_outputs
+set_output_delay {*}$dsp_edge -min 0   $table_outputs
+
+# Scan chains
+set_input_delay  {*}$dsp_edge -max 500 [get_ports scan_in]
+set_input_delay  {*}$dsp_edge -min 0   [get_ports scan_in]
+set_output_delay {*}$dsp_edge -max 500 [get_ports scan_out]
+set_output_delay {*}$dsp_edge -min 0   [get_ports scan_out]

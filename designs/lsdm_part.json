@@ -1,0 +1,49 @@
+{
+  "top": "lsdm_part",
+  "files": [
+    "rtl/lsdm_pkg.sv",
+    "rtl/lsdm_clock_gate.sv",
+    "rtl/lsdm_sram_256x32.sv",
+    "rtl/lsdm_sram_128x64.sv",
+    "rtl/lsdm_part_input_buffer.sv",
+    "rtl/lsdm_lookup.sv",
+    "rtl/lsdm_bit_store.sv",
+    "rtl/lsdm_step.sv",
+    "rtl/lsdm_lane.sv",
+    "rtl/lsdm_gather.sv",
+    "rtl/lsdm_reorder.sv",
+    "rtl/lsdm_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "dsp_clk", "period_ns": 0.941, "target_ns": 0.941}
+  ],
+  "reset": {"port": "dsp_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lsdm_tb",
+    "files": [
+      "rtl/lsdm_sync.sv",
+      "rtl/lsdm_reset.sv",
+      "rtl/lsdm_reg_port.sv",
+      "rtl/lsdm_control.sv",
+      "rtl/lsdm_splitter_counts.sv",
+      "rtl/lsdm_splitter.sv",
+      "rtl/lsdm_spine_row.sv",
+      "rtl/lsdm_assembler.sv",
+      "rtl/lsdm_top.sv",
+      "tb/lsdm_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "instance": "dut.g_part[0].u_part",
+    "plusargs": ["+test=basic"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lsdm_model.py",
+  "macros": ["fakeram7_256x32", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tech.mk", "sdc": ["constraints/lsdm_part.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
