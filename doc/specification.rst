@@ -121,7 +121,8 @@ Each context keeps the payload words of its blocks in a circular store of nine
 64-bit words. A word is freed when its last bit has entered the lane's bit
 window. The words
 of the next block are written while the current codeword consumes the earlier
-ones. A lane that has used all payload bits of its block shifts in zeros.
+ones. A lane that has used all payload bits of its block shifts in zeros, and
+the last step frees every word of the block that the codeword left unread.
 
 3 Arithmetic coding
 ===================
@@ -203,10 +204,13 @@ are met before the previous group ends.
 The partition holds two 128x64 banks used as a double buffer. The lanes write
 one bank while the output reads the other, and no bank is read and written in
 the same cycle. A word holds 32 amplitudes of one codeword, and codeword c of
-a group occupies words 8c to 8c + 7. A staging queue of up to C words absorbs
-the burst in which all contexts complete a word within four cycles. The swap
-is the cycle after the queue writes the last word of a group, about 17 cycles
-after the last step.
+a group occupies words 8c to 8c + 7. All contexts complete a word within four
+cycles, and the write port takes one word a cycle. The gather register of
+lane l is therefore l amplitudes longer than a word, so it still holds its
+completed word when the port takes it, and the gather registers together
+serve as the staging queue of C words. The swap is the cycle after the last
+word of a group is written, C + 1 cycles after the group's 1,024 cycles, or the cycle
+after the read bank's last word is read if that is later.
 
 5 Fixed latencies
 =================

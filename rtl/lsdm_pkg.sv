@@ -5,7 +5,7 @@
 package lsdm_pkg;
 
   // Sizes
-  localparam int LANES              = 4;
+  localparam int LANES              = 3;
   localparam int CONTEXTS           = 4 * LANES;
   localparam int CONTEXT_BITS       = 4;
   localparam int PARTITIONS         = 8;
