@@ -58,8 +58,9 @@ inputs are sampled on the rising edge of ``reg_clk``.
 4. The block drops ``reg_ack``. The host may then start the next access.
 
 An access crosses into ``dsp_clk`` and back, so ``reg_ack`` rises a few
-``reg_clk`` cycles after ``reg_req``. ``reg_ack`` is low while either reset
-is asserted. A request held at the end of a ``dsp_clk`` reset is carried out
+``reg_clk`` cycles after ``reg_req``. ``reg_ack`` falls within four
+``reg_clk`` cycles of either reset being asserted and stays low until the
+reset ends. A request held at the end of a ``dsp_clk`` reset is carried out
 from its start, and one cut by a ``reg_clk`` reset may or may not have taken
 effect.
 
@@ -217,4 +218,7 @@ Port                 Dir   Width  Function
 
 After a reset the splitter holds eight word credits and a free pending slot
 for each context of every partition, and the assembler holds no output
-credit.
+credit. A partition whose read bank holds a word sends it on ``amp_valid``
+five cycles after the ``amp_credit`` pulse that allows it, so the assembler
+keeps ten output slots, one for each cycle of the credit round trip. More
+credits than that would let the next partition's words overtake.

@@ -303,8 +303,10 @@ A ``dsp_clk`` reset clears the splitter, the partitions' traffic, the
 assembler, the control and status registers and the flags. The block number n
 restarts at 0. The composition and interval tables and the bit-count copy keep
 their contents, so the host must set ``CTRL`` again but need not reload the
-tables. While it lasts, ``fec_ready`` and ``map_valid`` are low and
-``reg_ack`` stays low. A register request that is held when it ends is carried
+tables. From four ``dsp_clk`` cycles after it is asserted until it ends,
+``fec_ready`` and ``map_valid`` are low, and ``reg_ack`` is low from four
+``reg_clk`` cycles after it is asserted. The delays are those of the reset
+synchronizers. A register request that is held when it ends is carried
 out from its start.
 
 A ``reg_clk`` reset clears the register port. ``reg_ack`` is low while it
