@@ -218,12 +218,12 @@ after the read bank's last word is read if that is later.
 Two latencies are fixed and equal in the RTL and the reference model. Cycles
 are ``dsp_clk`` cycles.
 
-===========================================  ========  ===========
-Latency                                      Value     Required
-===========================================  ========  ===========
-Prefix at the partition port to context load 4         5 at most
-Buffer swap to first amplitude at map_data   6         8 at most
-===========================================  ========  ===========
+==============================================  ========  ===========
+Latency                                         Value     Required
+==============================================  ========  ===========
+Prefix at the partition port to context load    4         5 at most
+Buffer swap to first amplitude at map_data      6         8 at most
+==============================================  ========  ===========
 
 The first is counted from the cycle in which the first word of a block is on
 the partition's ``blk_`` port to the first cycle in which its pending slot
@@ -321,3 +321,96 @@ domain. Each partition has 12 chains and the top has four of its own, three
 on ``dsp_clk`` and one on ``reg_clk``. Clock gates (``lsdm_clock_gate``) pass
 the clock while ``scan_en`` is high. Synchronizers (``lsdm_sync``) are
 wrapped, and no chain ends on a first synchronizer stage.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition outline follows from its synthesized area at the starting
+utilization of 53%, counted as sign-off counts it (standard cells, taps and
+macros over the core). At ``LANES`` = 3 the netlist holds 28,989 cells, which
+with scan flops, taps and the five macros gives a die of 130.46 x 123.12 um.
+Its figures after placement are listed below (run ``first_placement``).
+
+==========================  ====================  ======================
+Figure                      Value                 Note
+==========================  ====================  ======================
+Die                         130.46 x 123.12 um
+Core                        126.14 x 118.80 um
+Utilization at start        53.3%                 54.0% placed
+Macro area                  1,776 um2             with halos
+Routing layers              M1 to M6              supply pins on M6
+==========================  ====================  ======================
+
+The macros stand along the north edge, away from the spine. The two
+composition banks are mirrored in Y at the north-west corner, so that their
+pins on M4 face east toward the lookup logic. The interval table and the two
+reorder banks are unrotated at the north-east corner, so that their pins face
+west toward the lanes and the output register. Each macro has a halo of
+2.16 x 1.08 um for pin access and hold buffers, and the macros are flush with
+the core edge, so that no narrow row without taps is left beside them.
+
+Every port is on the south edge on M5, which faces the spine in the north
+row. From west to east the pins are grouped as ``blk_``, ``cfg_``, clock,
+reset and scan, then ``amp_``, in the order of the spine's data flow.
+
+8.2 Top
+-------
+
+The eight partitions stand in two rows of four. The north row is unrotated
+and the south row is mirrored in X, so that every partition's pins face the
+horizontal spine between the rows. The main sizes are listed below.
+
+==========================  ====================  ======================
+Figure                      Value                 Note
+==========================  ====================  ======================
+Die                         561.17 x 278.64 um    aspect 2.01
+Spine height                23.76 um              eleven rows
+Channel between partitions  11.66 um              12 um at most
+Routing layers              M1 to M7              every third M7 track
+                                                  kept free
+Power layers                M8, M9                supply pins on M9
+==========================  ====================  ======================
+
+The splitter sits at the west end of the spine beside the ``fec_`` pins on
+the west edge, and the assembler at the east end beside the ``map_`` pins on
+the east edge. The register port, the crossings and the reset synchronizers
+sit at the centre of the spine and are fed from the south-edge pins through
+the channel between the two middle south partitions. Every third M7 track is
+obstructed over the whole outline, because the chip top routes host buses on
+those tracks. The top's M7 straps and vias use only the other tracks.
+
+9 Power
+=======
+
+The partition grid uses M1 and M2 rails with M5 and M6 straps at a pitch of
+5.4 um, and the M5 straps drop vias onto the SRAMs' supply pins. The top joins
+the partitions' M6 pins from an M8 and M9 mesh (1.6 um straps at a pitch of
+21.6 um) through M7 straps on unreserved tracks. The static drop limit of 3%
+per rail is shared as 1% inside a partition and 2% in the top, because the
+drops of the two levels add. Each SRAM counts 1.5 mW.
+
+10 Constraints
+==============
+
+The constraints are written for each level in modes ``func`` and ``shift``.
+The budgets of the top ports are the requirements': 380 ps on the ``fec_``
+ports, 470 ps on the ``map_`` ports and 3.6 ns on the register port against
+``reg_clk``, each counted from the mean clock arrival at the registers.
+Inputs are driven by a BUFx2 cell and outputs carry 4 fF, a neighbour's
+buffer pin (0.5 fF) and about 20 um of wire at 0.17 fF/um.
+
+Every partition port is registered inside, and each port gets 500 ps of the
+941 ps period outside the partition. That covers a top register's
+clock-to-output of about 90 ps, about 150 um of buffered spine wire (about
+105 ps), 5% OCV and about 180 ps for clock skew against the partition's view
+and for detours. Inside, 941 - 500 - 28 = 413 ps remain for the input buffer
+and wire to the first register.
+
+The crossings between ``dsp_clk`` and ``reg_clk`` and the two asynchronous
+reset pins are bounded by one ``dsp_clk`` period with a maximum delay that
+ignores clock latency, and hold does not apply to them. In mode ``shift``
+every clock runs at 10 ns with ``scan_en`` held high, and each port gets 4 ns
+outside.
