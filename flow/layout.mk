@@ -81,6 +81,11 @@ $(2)/5_placed.odb: $(2)/5_placed.stamp
 
 $(2)/%.def: $(2)/%.odb ;
 
+$(2)/4_global_place.checked: $(2)/4_global_place.odb flow/check_stage.tcl
+	$$(call run_stage,$$($(3)) LAYOUT_CHECK_STAGE=4_global_place,flow/check_stage.tcl,$(2)/logs/4_global_place.check.log)
+	tail -n 1 $(2)/logs/4_global_place.check.log
+	touch $$@
+
 $(2)/$(1).placed.png: $(2)/5_placed.odb flow/picture.tcl
 	$$($(3)) LAYOUT_PICTURE_DEF=$(2)/5_placed.def LAYOUT_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(2)/logs/picture.log 2>&1 \
@@ -103,6 +108,12 @@ $(PART_ABSTRACT): $(PART_DIR)/5_placed.odb flow/abstract.tcl
 # =============================================================================
 
 .PHONY: floorplan-part place-part floorplan-top place-top check-floorplan
+.PHONY: global-place-part global-place-top
+
+# Global placement with its checks: constraints that match nothing,
+# unconstrained endpoints, illegal macros and unconnected supply pins
+global-place-part: $(PART_DIR)/4_global_place.checked
+global-place-top: $(TOP_DIR)/4_global_place.checked
 
 floorplan-part: $(PART_DIR)/1_floorplan.odb
 place-part: $(PART_DIR)/5_placed.odb $(PART_DIR)/lsdm_part.placed.png $(PART_ABSTRACT)
