@@ -30,7 +30,9 @@ module lsdm_gather
   // than a word, so it still holds the whole word when it is read and serves
   // as the staging entry of its context. The registers shift on their slot's
   // tick whether or not a group runs, which keeps that count fixed.
-  logic [CONTEXTS-1:0][63:0] staged_word;
+  // Indexed by a full context code, so that the drain select is defined for
+  // codes past the last context
+  logic [2**CONTEXT_BITS-1:0][63:0] staged_word;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic shift_clock;
@@ -52,6 +54,10 @@ module lsdm_gather
 
       assign staged_word[4*lane+slot] = gathered[63:0];
     end
+  end
+
+  for (genvar code = CONTEXTS; code < 2**CONTEXT_BITS; code++) begin : g_unused_code
+    assign staged_word[code] = '0;
   end
 
   // ==========================================================================

@@ -79,7 +79,12 @@ module lsdm_part_input_buffer
 
   // Head word goes to its bit store when that store has a free word
   assign {pop_last, pop_context, pop_data} = entries[read_pointer];
-  assign pop = (count != '0) && space[pop_context];
+  // Context codes past the last context read as a store with no space, so
+  // that the select is defined for every code.
+  logic [2**CONTEXT_BITS-1:0] space_by_code;
+
+  assign space_by_code = (2**CONTEXT_BITS)'(space);
+  assign pop           = (count != '0) && space_by_code[pop_context];
 
   // Checks
   always_ff @(posedge clk) begin
