@@ -155,16 +155,22 @@ model:
 bench:
 	tb/run_bench.sh
 
+# Checks of every landing; the last line gives the passed and failed counts
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 # =============================================================================
 # Sign-off
 # =============================================================================
 
 .PHONY: early-part early-top signoff signoff-part signoff-top
 
-# Constraints and taps of each level on its netlist, before layout
-early-part: $(PART_NETLIST)
+# Constraints and taps of each level before routing: the partition on its
+# globally placed DEF, the top on its netlist
+early-part: $(PART_DIR)/4_global_place.checked
 	signoff run signoff/lsdm_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
-	  --early $(PART_NETLIST) --out $(BUILD)/signoff/lsdm_part.early
+	  --early $(PART_DIR)/4_global_place.def --out $(BUILD)/signoff/lsdm_part.early
 
 early-top: $(TOP_NETLIST)
 	signoff run signoff/lsdm_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
