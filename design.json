@@ -37,8 +37,16 @@
     "files": ["tb/lsdm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": null,
-    "plusargs": ["+test=basic"]
+    "seconds": 12,
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=basic +seed=7",
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=modeswitch +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6 +rounds=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsdm_model.py",

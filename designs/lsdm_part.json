@@ -35,9 +35,17 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": null,
+    "seconds": 12,
     "instance": "dut.g_part[0].u_part",
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=basic +seed=7",
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=modeswitch +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6 +rounds=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsdm_model.py",
