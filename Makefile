@@ -155,6 +155,11 @@ model:
 bench:
 	tb/run_bench.sh
 
+# The two fixed latencies, measured inside the partitions
+.PHONY: latency
+latency:
+	tests/latency/run_latency.sh
+
 # Checks of every landing; the last line gives the passed and failed counts
 .PHONY: ci
 ci:

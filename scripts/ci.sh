@@ -51,6 +51,8 @@ step cases_current       cases_unchanged
 signoff_step part_function signoff/lsdm_part.toml --only "$FUNCTION_CHECKS"
 signoff_step top_function  signoff/lsdm_top.toml  --only "$FUNCTION_CHECKS"
 
+step fixed_latencies     make BUILD="$BUILD" latency
+
 # Partition through placement, with its checks
 step synthesis           make BUILD="$BUILD" synth-part synth-top
 step global_place        make BUILD="$BUILD" global-place-part
