@@ -354,15 +354,25 @@ module lsdm_control
   logic [63:0] selected_rdata;
   logic        selected_done;
 
-  assign selected_rdata = cfg_rdata[read_part];
-  assign selected_done  = cfg_done[read_part];
+  // Only the partition that a read goes to raises cfg_done, so its done
+  // pulse picks the read data. The choice then stays beside each
+  // partition's pins, and the data crosses the spine once.
+  always_comb begin
+    selected_rdata = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      selected_rdata = selected_rdata | (cfg_done[p] ? cfg_rdata[p] : 64'd0);
+    end
+  end
+
+  assign selected_done = (pending & cfg_done) != '0;
 
   // read_data holds from the acknowledge until the request drops, because
-  // the register port samples it through the acknowledge synchronizer.
+  // the register port samples it through the acknowledge synchronizer. It
+  // has no reset: an acknowledge already in the synchronizer when a dsp_clk
+  // reset starts still reaches the host, and must carry the data it was
+  // sent with.
   always_ff @(posedge dsp_clk) begin
-    if (reset) begin
-      read_data <= '0;
-    end else if (start && !(table_write || table_read)) begin
+    if (start && !(table_write || table_read)) begin
       read_data <= register_value;
     end else if (table_busy && !cfg_write && selected_done) begin
       read_data <= read_high ? selected_rdata[63:32] : selected_rdata[31:0];
@@ -386,6 +396,9 @@ module lsdm_control
 
   assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0)
     request_sync && $past(request_sync) |-> $stable(hold_write) && $stable(hold_addr) && $stable(hold_wdata));
+
+  // Only the partition being read may answer during a read.
+  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) table_busy && !cfg_write |-> (cfg_done & ~pending) == '0);
 
   // The register port samples read_data through the acknowledge crossing.
   assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) ack && $past(ack) |-> $stable(read_data));

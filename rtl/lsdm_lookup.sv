@@ -16,8 +16,8 @@ module lsdm_lookup
   input  logic                                    config_request,
   input  logic                                    config_write,
   input  logic [7:0]                              config_address,
-  input  logic [26:0]                             config_low_data,
-  input  logic [28:0]                             config_high_data,
+  input  logic [31:0]                             config_low_data,
+  input  logic [31:0]                             config_high_data,
   output logic                                    config_grant,
   output logic [63:0]                             table_read_data,
   output logic [CONTEXTS-1:0][WIDTH-1:0]          slot_interval,
@@ -39,8 +39,6 @@ module lsdm_lookup
   logic        table_enable;
   logic        table_write;
   logic [7:0]  table_address;
-  logic [31:0] low_write_data;
-  logic [31:0] high_write_data;
   logic [31:0] low_read_data;
   logic [31:0] high_read_data;
 
@@ -49,16 +47,12 @@ module lsdm_lookup
   assign table_write   = config_grant && config_write;
   assign table_address = lookup_valid ? {lookup_mode, lookup_prefix} : config_address;
 
-  // Reserved bits are stored as zero and the parity bit is formed here
-  assign low_write_data  = {^config_low_data, 4'h0, config_low_data};
-  assign high_write_data = {^config_high_data, 2'b00, config_high_data};
-
   lsdm_sram_256x32 u_low (
     .clk        (clk),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),
-    .write_data (low_write_data),
+    .write_data (config_low_data),
     .read_data  (low_read_data)
   );
 
@@ -67,7 +61,7 @@ module lsdm_lookup
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),
-    .write_data (high_write_data),
+    .write_data (config_high_data),
     .read_data  (high_read_data)
   );
 

@@ -25,10 +25,8 @@ module lsdm_part
   input  logic                         cfg_write,
   input  logic                         cfg_table,
   input  logic [7:0]                   cfg_addr,
-  // Bits 31 and 63 are parity, formed inside, and bits 62:61 are reserved
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Whole table words, parity bits formed by the top
   input  logic [63:0]                  cfg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                         cfg_done,
   output logic [63:0]                  cfg_rdata,
   output logic                         cfg_busy,
@@ -100,8 +98,8 @@ module lsdm_part
   logic        config_write;
   logic        config_table;
   logic [7:0]  config_address;
-  logic [30:0] config_low_data;
-  logic [28:0] config_high_data;
+  logic [31:0] config_low_data;
+  logic [31:0] config_high_data;
 
   always_ff @(posedge dsp_clk) begin
     if (reset) begin
@@ -115,8 +113,8 @@ module lsdm_part
     config_write      <= cfg_write;
     config_table      <= cfg_table;
     config_address    <= cfg_addr;
-    config_low_data   <= cfg_wdata[30:0];
-    config_high_data  <= cfg_wdata[60:32];
+    config_low_data   <= cfg_wdata[31:0];
+    config_high_data  <= cfg_wdata[63:32];
   end
 
   // ==========================================================================
@@ -175,7 +173,7 @@ module lsdm_part
     .config_request    (config_pending && !config_table),
     .config_write      (config_write),
     .config_address    (config_address),
-    .config_low_data   (config_low_data[26:0]),
+    .config_low_data   (config_low_data),
     .config_high_data  (config_high_data),
     .config_grant      (composition_grant),
     .table_read_data   (composition_read_data),

@@ -199,6 +199,7 @@ module lsdm_splitter
     .write       (count_write),
     .write_row   (count_row),
     .write_value (count_value),
+    .read        (lookup_valid),
     .read_row    ({lookup_mode, lookup_prefix}),
     .read_value  (lookup_k)
   );
@@ -265,8 +266,10 @@ module lsdm_splitter
   logic                      emit;
   logic                      prefix_pending;
 
+  logic                      advance;
   logic [3:0]                credits [PARTITIONS];
-  logic [PARTITIONS-1:0]     credit_available;
+  logic [3:0]                credits_returned [PARTITIONS];
+  logic                      credit_ready;
   logic [PARTITIONS-1:0]     slot_free;
 
   assign first        = !in_block;
@@ -289,16 +292,13 @@ module lsdm_splitter
   assign payload_distance = tail - payload_position[POSITION_BITS-1:6];
   assign data_ready       = payload_distance >= WORD_BITS'(words_needed);
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_credit_available
-    assign credit_available[p] = credits[p] != 4'd0;
-  end
-
   assign emit = word_pending
              && data_ready
-             && credit_available[block_partition]
+             && credit_ready
              && (in_block || slot_free[block_partition]);
 
-  assign take = emit && first;
+  assign take    = emit && first;
+  assign advance = emit && last && block_context == CONTEXT_BITS'(CONTEXTS - 1);
 
   // The payload position already points at the next block's payload while
   // its prefix is still unread, so the prefix position holds the head then.
@@ -338,7 +338,8 @@ module lsdm_splitter
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_credit
     logic spend;
 
-    assign spend = emit && block_partition == 3'(p);
+    assign spend               = emit && block_partition == 3'(p);
+    assign credits_returned[p] = credits[p] + 4'(word_credit[p]);
 
     always_ff @(posedge dsp_clk) begin
       if (reset) begin
@@ -364,6 +365,26 @@ module lsdm_splitter
 
     assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) word_credit[p] && !spend |-> credits[p] < 4'(INPUT_BUFFER_WORDS));
     assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) slot_credit[p] |-> !slot_free[p]);
+    assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) block_partition == 3'(p) |-> credit_ready == (credits[p] != 4'd0));
+  end
+
+  // The emit reads the credit of its partition from a register, which keeps
+  // the counter select off the emit path. The counts of this partition and
+  // the next are formed ahead of the emit, which only picks between them.
+  logic [2:0] partition_next;
+
+  assign partition_next = block_partition + 1'b1;
+
+  always_ff @(posedge dsp_clk) begin
+    if (reset) begin
+      credit_ready <= 1'b1;
+    end else if (advance) begin
+      credit_ready <= credits_returned[partition_next] != 4'd0;
+    end else if (emit) begin
+      credit_ready <= credits_returned[block_partition] > 4'd1;
+    end else begin
+      credit_ready <= credits_returned[block_partition] != 4'd0;
+    end
   end
 
   // Payload extraction

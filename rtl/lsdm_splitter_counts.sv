@@ -12,6 +12,7 @@ module lsdm_splitter_counts
   input  logic [7:0]            write_row,
   input  logic [COUNT_BITS-1:0] write_value,
 
+  input  logic                  read,
   input  logic [7:0]            read_row,
   output logic [COUNT_BITS-1:0] read_value
 );
@@ -40,21 +41,32 @@ module lsdm_splitter_counts
     assign row_value[r] = value;
   end
 
-  // Two-cycle read. The first cycle picks the four rows that share the
-  // upper six address bits, the second picks one of them.
-  logic [COUNT_BITS-1:0] candidate [4];
-  logic [1:0]            read_low;
+  // Two-cycle read. The first cycle picks, in each group of 32 rows that
+  // share the upper three address bits, the row of the lower five. The
+  // second cycle picks one group.
+  localparam int GROUPS = 8;
 
-  for (genvar j = 0; j < 4; j++) begin : g_candidate
-    always_ff @(posedge dsp_clk) begin
-      candidate[j] <= row_value[{read_row[7:2], 2'(j)}];
+  logic                  read_clk;
+  logic [COUNT_BITS-1:0] candidate [GROUPS];
+  logic [2:0]            read_group;
+
+  lsdm_clock_gate u_read_gate (
+    .clk         (dsp_clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_candidate
+    always_ff @(posedge read_clk) begin
+      candidate[g] <= row_value[{3'(g), read_row[4:0]}];
     end
   end
 
-  always_ff @(posedge dsp_clk) begin
-    read_low <= read_row[1:0];
+  always_ff @(posedge read_clk) begin
+    read_group <= read_row[7:5];
   end
 
-  assign read_value = candidate[read_low];
+  assign read_value = candidate[read_group];
 
 endmodule

@@ -13,7 +13,7 @@ module lsdm_step
   input  logic                   config_request,
   input  logic                   config_write,
   input  logic [7:0]             config_address,
-  input  logic [RECIP_BITS-1:0]  config_write_data,
+  input  logic [31:0]            config_write_data,
   output logic                   config_grant,
   output logic [31:0]            table_read_data,
   output logic [1:0]             tick,
@@ -119,20 +119,18 @@ module lsdm_step
   logic        table_enable;
   logic        table_write;
   logic [7:0]  table_address;
-  logic [31:0] table_write_data;
 
-  assign config_grant     = config_request && !step_read;
-  assign table_enable     = step_read || config_grant;
-  assign table_write      = config_grant && config_write;
-  assign table_address    = step_read ? step_read_address : config_address;
-  assign table_write_data = {^config_write_data, config_write_data};
+  assign config_grant  = config_request && !step_read;
+  assign table_enable  = step_read || config_grant;
+  assign table_write   = config_grant && config_write;
+  assign table_address = step_read ? step_read_address : config_address;
 
   lsdm_sram_256x32 u_interval (
     .clk        (clk),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),
-    .write_data (table_write_data),
+    .write_data (config_write_data),
     .read_data  (table_read_data)
   );
 
