@@ -135,8 +135,13 @@ specification before the RTL was written.
        runs out of payload after about 54 steps and shifts in stale bits.
      - high
      - A group starts only when every context holds all words of its block
-       (specification 4.1).
-     - Bench run with long ``fec_valid`` gaps.
+       (specification 4.1). The nine-word depth was rechecked for k of 449
+       to 460, which needs eight words but frees them late. The model's
+       estimate is 23.78 of 24 amplitudes a cycle there at ``LANES`` = 3
+       (23.43 with eight words), while the top-rate mode keeps 24.00. This
+       shortfall stays open; a tenth word or a window that reads 32 bits
+       ahead would remove it.
+     - Bench run with long ``fec_valid`` gaps, model bit-store estimate.
    * - S3
      - ``map_ready`` stays low after a swap. The next group ends, the swap
        follows and the following group overwrites the unread bank, or the

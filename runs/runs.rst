@@ -49,3 +49,36 @@ that the stage does not give.
      - \-
      - 5,320
      - 28,989
+   * - first_placement
+     - a49a71b
+     - lsdm_part
+     - detailed placement
+     - +9.2
+     - 0
+     - \-
+     - 0
+     - \-
+     - 6,302
+     - 30,852
+   * - first_placement
+     - 98f8b4e
+     - lsdm_top
+     - detailed placement
+     - -88.9
+     - -2,059.5
+     - \-
+     - 0
+     - \-
+     - 2,586
+     - 12,950
+   * - first_placement
+     - a49a71b
+     - lsdm_top
+     - detailed placement
+     - +32.7
+     - 0
+     - \-
+     - 0
+     - \-
+     - 2,588
+     - 12,838
