@@ -108,7 +108,16 @@ $(PART_ABSTRACT): $(PART_DIR)/5_placed.odb flow/abstract.tcl
 # =============================================================================
 
 .PHONY: floorplan-part place-part floorplan-top place-top check-floorplan
-.PHONY: global-place-part global-place-top
+.PHONY: global-place-part global-place-top pictures
+
+# Small placement pictures of both levels for the run records
+RUN_IMAGES := runs/images
+pictures: $(PART_DIR)/5_placed.odb $(TOP_DIR)/5_placed.odb flow/picture.tcl
+	mkdir -p $(RUN_IMAGES)
+	$(PART_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_part_placed.png \
+	  LAYOUT_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/pictures.log 2>&1
+	$(TOP_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_top_placed.png \
+	  LAYOUT_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
 
 # Global placement with its checks: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supply pins
@@ -140,3 +149,160 @@ check-floorplan: $(PART_DIR)/5_placed.odb $(TOP_DIR)/5_placed.odb
 	  --floorplan $(PART_DIR)/2_scan.def --def $(PART_DIR)/5_placed.def --lef $(KIT_LEFS)
 	$(CHECK_FLOORPLAN) --level top --settings flow/top_settings.tcl \
 	  --floorplan $(TOP_DIR)/2_scan.def --def $(TOP_DIR)/5_placed.def --lef $(KIT_LEFS) $(PART_ABSTRACT)
+
+# =============================================================================
+# Stages after placement
+# =============================================================================
+
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
+PICTURE_DIR  := $(BUILD)/route
+
+# Every stage after placement times the slow and the fast corner in one
+# session. A view is written in a session of its own corner.
+# $(call route_env,LEVEL,OUT,SETTINGS,NETLIST,SDC,MACRO_LEFS,ROUTE_SETTINGS,CORNERS,SLOW,TYPICAL,FAST)
+route_env = $(call layout_env,$(1),$(2),$(3),$(4),$(5),$(6),) \
+  LAYOUT_ROUTE_SETTINGS=$(strip $(7)) \
+  LAYOUT_CORNERS='$(strip $(8))' \
+  LAYOUT_LIBERTY_SLOW='$(LIBERTY_SLOW) $(MACRO_LIBERTY) $(strip $(9))' \
+  LAYOUT_LIBERTY_TYPICAL='$(LIBERTY_TYPICAL) $(MACRO_LIBERTY) $(strip $(10))' \
+  LAYOUT_LIBERTY_FAST='$(LIBERTY_FAST) $(MACRO_LIBERTY) $(strip $(11))' \
+  LAYOUT_RCX=$(RCX_RULES)
+
+PART_ROUTE_ENV = $(call route_env,lsdm_part,$(PART_DIR),flow/partition_settings.tcl, \
+  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),flow/partition_route_settings.tcl,slow fast)
+part_view_env = $(call route_env,lsdm_part,$(PART_DIR),flow/partition_settings.tcl, \
+  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),flow/partition_route_settings.tcl,$(1))
+
+# The top times the partition by its views, slow for setup and fast for hold.
+PART_VIEW_TYPICAL ?= $(PART_DIR)/lsdm_part.typical.lib
+PART_VIEW_FAST    ?= $(PART_DIR)/lsdm_part.fast.lib
+TOP_ROUTE_ENV = $(call route_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
+  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,slow fast, \
+  $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
+
+# $(call route_stage,DIR,ENV,STAGE,PREVIOUS,SCRIPT,INPUTS)
+define route_stage
+
+$(1)/$(3).stamp: $(1)/$(4).odb FORCE
+	$$(call stamp,$$@,$$< $(5) $(6) $(ROUTE_COMMON),$$($(2)) $(ROUTER_VERSION))
+
+$(1)/$(3).odb: $(1)/$(3).stamp
+	$$(call run_stage,$$($(2)),$(5),$(1)/logs/$(3).log)
+	cat $(1)/reports/$(3).txt
+
+endef
+
+# $(call route_stages,DIR,ENV,INPUTS)
+define route_stages
+$(call route_stage,$(1),$(2),6_scan,5_placed,flow/scan_stitch.tcl,$(3))
+$(call route_stage,$(1),$(2),7_cts,6_scan,flow/cts.tcl,$(3))
+$(call route_stage,$(1),$(2),8_grt,7_cts,flow/route_global.tcl,$(3))
+$(call route_stage,$(1),$(2),9_route,8_grt,flow/route_detailed.tcl,$(3))
+$(call route_stage,$(1),$(2),final,9_route,flow/final.tcl,$(3))
+endef
+
+$(eval $(call route_stages,$(PART_DIR),PART_ROUTE_ENV, \
+  flow/partition_settings.tcl flow/partition_route_settings.tcl $(PART_SDC)))
+$(eval $(call route_stages,$(TOP_DIR),TOP_ROUTE_ENV, \
+  flow/top_settings.tcl flow/top_route_settings.tcl $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)))
+
+$(PART_DIR)/final.def $(TOP_DIR)/final.def $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef: ;
+
+# =============================================================================
+# GDS, views and pictures
+# =============================================================================
+
+# Cells of the kit come from its GDS. The SRAMs have none, and stay empty.
+$(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/gds_merge.py
+	python3 flow/gds_merge.py $(KLAYOUT_TECH) $< $@.tmp '$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  '$(CELL_GDS)' 'fakeram.*' > $(PART_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PART_DIR)/logs/gds.log; false; }
+	mv -f $@.tmp $@
+	tail -n 1 $(PART_DIR)/logs/gds.log
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PART_DIR)/final.gds flow/gds_merge.py
+	python3 flow/gds_merge.py $(KLAYOUT_TECH) $< $@.tmp '$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_ABSTRACT)' \
+	  '$(CELL_GDS) $(PART_DIR)/final.gds' 'fakeram.*' > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; false; }
+	mv -f $@.tmp $@
+	tail -n 1 $(TOP_DIR)/logs/gds.log
+
+# One session a corner, so that no view takes another corner's delays
+$(PART_DIR)/lsdm_part.%.lib: $(PART_DIR)/final.odb flow/views.tcl
+	$(call run_stage,$(call part_view_env,$*),flow/views.tcl,$(PART_DIR)/logs/views.$*.log)
+
+# $(call picture,ENV,DEF,PNG,LOG)
+picture = mkdir -p $(dir $(3)) && $(1) LAYOUT_PICTURE_DEF=$(2) LAYOUT_PICTURE=$(3) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -exit flow/views_picture.tcl > $(4) 2>&1 || { tail -n 30 $(4); false; }
+
+$(PICTURE_DIR)/lsdm_part.routed.png: $(PART_DIR)/final.def flow/views_picture.tcl
+	$(call picture,$(PART_ROUTE_ENV),$<,$@,$(PART_DIR)/logs/picture_routed.log)
+
+$(PICTURE_DIR)/lsdm_top.routed.png: $(TOP_DIR)/final.def flow/views_picture.tcl
+	$(call picture,$(TOP_ROUTE_ENV),$<,$@,$(TOP_DIR)/logs/picture_routed.log)
+
+# =============================================================================
+# Targets after placement
+# =============================================================================
+
+.PHONY: scan-part cts-part route-part final-part scan-top cts-top route-top final-top
+
+scan-part: $(PART_DIR)/6_scan.odb
+cts-part: $(PART_DIR)/7_cts.odb
+route-part: $(PART_DIR)/9_route.odb
+final-part: $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_ABSTRACT) \
+  $(foreach corner,slow typical fast,$(PART_DIR)/lsdm_part.$(corner).lib) \
+  $(PICTURE_DIR)/lsdm_part.routed.png
+
+scan-top: $(TOP_DIR)/6_scan.odb
+cts-top: $(TOP_DIR)/7_cts.odb
+route-top: $(TOP_DIR)/9_route.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(PICTURE_DIR)/lsdm_top.routed.png
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+# The shift simulation must refuse a chain made too long and a chain cut in
+# two before its verdict on the layout counts.
+SCAN_SHIFT := python3 scripts/scan_shift.py --models $(PLATFORM_DIR)/verilog/stdcell --macros $(MACRO_MODELS)
+SCAN_DIR   := $(BUILD)/route/scan
+
+# $(call scan_refused,NAME,NETLIST,CHAINS,MUTATION,CHECK_ARGS)
+define scan_refused
+	mkdir -p $(SCAN_DIR)/$(1)
+	python3 scripts/scan_mutate.py --netlist $(2) --chains $(3) $(4) --out $(SCAN_DIR)/$(1)/netlist.v
+	status=0; $(SCAN_SHIFT) --netlist $(SCAN_DIR)/$(1)/netlist.v $(5) --work $(SCAN_DIR)/$(1) \
+	  > $(SCAN_DIR)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(SCAN_DIR)/$(1).log; \
+	  echo "scan-check: the bad case $(1) was not refused (exit $$status)"; exit 1; fi; \
+	echo "scan-check: the bad case $(1) was refused: $$(grep ^FAIL $(SCAN_DIR)/$(1).log | head -n 1)"
+endef
+
+PART_SCAN_ARGS := --top lsdm_part --clocks dsp_clk
+
+$(SCAN_DIR)/part.refused: $(PART_DIR)/final.v scripts/scan_shift.py scripts/scan_mutate.py
+	$(call scan_refused,part_long,$<,$(PART_DIR)/reports/scan_chains.txt,--join 0 1,$(PART_SCAN_ARGS))
+	$(call scan_refused,part_cut,$<,$(PART_DIR)/reports/scan_chains.txt,--cut 5,$(PART_SCAN_ARGS))
+	touch $@
+
+$(SCAN_DIR)/part.passed: $(PART_DIR)/final.v $(SCAN_DIR)/part.refused
+	$(SCAN_SHIFT) --netlist $< $(PART_SCAN_ARGS) --work $(SCAN_DIR)/part > $(SCAN_DIR)/part.log 2>&1 \
+	  || { cat $(SCAN_DIR)/part.log; false; }
+	tail -n 1 $(SCAN_DIR)/part.log
+	touch $@
+
+TOP_SCAN_ARGS := --top lsdm_top --clocks dsp_clk reg_clk
+
+$(SCAN_DIR)/top.refused: $(TOP_DIR)/final.v $(PART_DIR)/final.v scripts/scan_shift.py scripts/scan_mutate.py
+	$(call scan_refused,top_cut,$<,$(TOP_DIR)/reports/scan_chains.txt,--cut 97,$(PART_DIR)/final.v $(TOP_SCAN_ARGS))
+	touch $@
+
+$(SCAN_DIR)/top.passed: $(TOP_DIR)/final.v $(PART_DIR)/final.v $(SCAN_DIR)/top.refused
+	$(SCAN_SHIFT) --netlist $< $(PART_DIR)/final.v $(TOP_SCAN_ARGS) --work $(SCAN_DIR)/top > $(SCAN_DIR)/top.log 2>&1 \
+	  || { cat $(SCAN_DIR)/top.log; false; }
+	tail -n 1 $(SCAN_DIR)/top.log
+	touch $@
+
+.PHONY: scan-check-part scan-check-top
+scan-check-part: $(SCAN_DIR)/part.passed
+scan-check-top: $(SCAN_DIR)/top.passed

@@ -167,7 +167,10 @@ puts [format "Macros: composition %s, interval %s (address share %.2f)" \
 # the west side mirrored in Y, so their pins face east toward the lanes. The
 # interval table and the reorder banks stand on the east side unrotated,
 # facing west. Each column is flush with the north corner.
-proc place_column {macros orientation edge x_edge y_top} {
+# Macros of a column stand apart by both their halos. Abutted, the lowest
+# pin of the upper macro, 48 nm above its edge, could not be reached without
+# breaking M4 spacing to the lower macro's obstruction.
+proc place_column {macros orientation edge x_edge y_top gap} {
   set y $y_top
   foreach macro $macros {
     set master [$macro getMaster]
@@ -178,11 +181,13 @@ proc place_column {macros orientation edge x_edge y_top} {
     place_macro -macro_name [$macro getName] -location [list $x $y] \
       -orientation $orientation -exact
     $macro setPlacementStatus FIRM
+    set y [expr {$y - $gap}]
   }
 }
 
-place_column $composition_banks MY west $core_llx $core_ury
-place_column [concat [list $interval_table] $reorder_banks] R0 east $core_urx $core_ury
+set macro_gap [expr {2 * $macro_halo_y}]
+place_column $composition_banks MY west $core_llx $core_ury $macro_gap
+place_column [concat [list $interval_table] $reorder_banks] R0 east $core_urx $core_ury $macro_gap
 
 foreach macro [concat $composition_banks [list $interval_table] $reorder_banks] {
   odb::dbBox_create $macro [dbu $macro_halo_x] [dbu $macro_halo_y] \

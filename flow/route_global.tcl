@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# route_global.tcl    Global route, repair on its wires, decap
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source $::env(LAYOUT_ROUTE_SETTINGS)
+
+read_stage 7_cts
+read_tree_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+foreach {layer adjustment} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc overflow_of {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {match count} [regexp -all -inline {congestion:([0-9]+)} [read $channel]] {
+      incr overflow $count
+    }
+    close $channel
+  }
+  return $overflow
+}
+
+# =============================================================================
+# Route and repair
+# =============================================================================
+
+set congestion $out_dir/reports/8_grt_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+set before [report_stage_timing 8_grt_first]
+
+# Cells that the repair adds or moves are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# =============================================================================
+# Decap
+# =============================================================================
+
+# Decap cells carry M1 inside, so they go into the gaps before detailed
+# routing, with fillers in the gaps too narrow for them.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+set figures [report_stage_timing 8_grt]
+dict set figures first_wns_ps  [dict get $before wns_ps]
+dict set figures first_hold_ps [dict get $before hold_ps]
+dict set figures overflow [overflow_of $congestion]
+save_stage 8_grt
+write_figures 8_grt $figures
+
+# Detailed routing is not started on a global route that overflows.
+if {[dict get $figures overflow] > 0} {
+  error "Global route: [dict get $figures overflow] gcell edges over capacity, see $congestion"
+}
