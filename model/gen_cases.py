@@ -30,6 +30,8 @@ class Segment:
     rounds: int
     prefixes: tuple
     patterns: dict
+    groups: int = 0
+    layout: object = None
 
 
 ALL_PREFIXES   = tuple(range(model.ROWS_PER_MODE))
@@ -37,6 +39,21 @@ RANDOM_ONLY    = {"random": 1}
 PATTERN_MIX    = {"random": 6, "zeros": 1, "ones": 1, "alternate": 1}
 SLACK_PREFIXES = model.SLACK_PREFIXES * 40 + ALL_PREFIXES
 SLACK_MIX      = {"ones": 3, "random": 1}
+LONG_PREFIXES  = (57,)
+UNEVEN_ROUNDS  = ((3, 2), (5, 0), (0, 1), (1, 3), (2, 0), (4, 2), (6, 1), (7, 3))
+
+
+# Each pair of rounds gives one partition seven-word blocks in the contexts
+# whose number has one chosen bit set, and one-word blocks everywhere else.
+# The second round of the pair then finds the first long context's bit store
+# full, while the context that differs from it in that bit has room. The
+# other partitions never stall the input, so the long blocks arrive just
+# after their partition's group start.
+def uneven_prefixes(n):
+    partition, bit = UNEVEN_ROUNDS[min(n // (2 * model.ROUND_BLOCKS), len(UNEVEN_ROUNDS) - 1)]
+    long_block = model.partition_of(n) == partition and (model.context_of(n) >> bit) & 1
+    return LONG_PREFIXES if long_block else model.SMALL_K_PREFIXES
+
 
 CASES = {
     "basic":      [Segment(0, 2, ALL_PREFIXES, RANDOM_ONLY)],
@@ -45,6 +62,14 @@ CASES = {
     "slack":      [Segment(0, 2, SLACK_PREFIXES, SLACK_MIX)],
     "modeswitch": [Segment(1, 2, ALL_PREFIXES, RANDOM_ONLY), Segment(2, 2, ALL_PREFIXES, RANDOM_ONLY)],
     "mixed":      [Segment(2, 3, ALL_PREFIXES, PATTERN_MIX)],
+    "uneven":     [Segment(0, 16, ALL_PREFIXES, RANDOM_ONLY, groups=1, layout=uneven_prefixes)],
+}
+
+# Payload lengths that a case sets in place of the table's own. Row 63 of
+# mode 0 takes k = 63 in uneven, which sets bits 0 to 5 of its bit count and
+# stays below the row's bound.
+K_CHANGES = {
+    "uneven": {63: 63},
 }
 
 
@@ -99,8 +124,11 @@ def make_blocks(rng, table, segments):
     boundaries = []
     position = 0
     for segment in segments:
-        count = segment.rounds * model.ROUND_BLOCKS
-        chosen = [make_block(rng, table, segment.mode, rng.choice(segment.prefixes), segment.patterns) for _ in range(count)]
+        count = segment.rounds * model.ROUND_BLOCKS + segment.groups * model.CONTEXTS
+        chosen = []
+        for n in range(len(blocks), len(blocks) + count):
+            prefixes = segment.layout(n) if segment.layout else segment.prefixes
+            chosen.append(make_block(rng, table, segment.mode, rng.choice(prefixes), segment.patterns))
         chosen = align_tail(rng, table, chosen, segment, position)
         boundaries.append((len(blocks), position))
         blocks += chosen
@@ -213,7 +241,10 @@ def main():
     # one is added or edited.
     for index, (name, segments) in enumerate(CASES.items()):
         rng = random.Random(1000 * arguments.seed + index)
-        case = build_case(name, segments, rng, table)
+        case_table = list(table)
+        for row, k in K_CHANGES.get(name, {}).items():
+            case_table[row] = model.Row(table[row].counts, k, table[row].r0)
+        case = build_case(name, segments, rng, case_table)
         save_case(arguments.out / name, case)
         switch = case["sizes"][3]
         switch_text = "-" if switch == NO_SWITCH else str(switch)

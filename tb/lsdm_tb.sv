@@ -991,6 +991,8 @@ module lsdm_tb;
     reg_write_word(ADDR_CTRL, 0);
     expect_read(ADDR_CTRL, 0, "CTRL");
     expect_flags(0, "control writes");
+    clear_flags(FLAGS_ALL);
+    expect_read(ADDR_READ_PART, 2, "READ_PART after writes to CTRL and FLAGS");
   endtask
 
   // Table words in several partitions, with the stored parity bit
@@ -1152,6 +1154,40 @@ module lsdm_tb;
     // Release with random stalls
     ready_percent = 50;
     ready_style = READY_RANDOM;
+    finish_case();
+    expect_flags(0, "the traffic");
+  endtask
+
+  // Long and one-word blocks by context, so that the bit stores of a
+  // partition fill unevenly. The stream ends with one group of partition 0,
+  // and the output is held inside it once every lane is idle.
+  task automatic uneven_part();
+    int          step;
+    logic [31:0] entry;
+    load_case("uneven");
+    if (block_count % ROUND_BLOCKS != CONTEXTS) fatal("uneven must end with a single group of partition 0");
+    apply_setup();
+    step = random_range(0, 255);
+    entry = interval_shadow[step];
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+
+    // Last group held in its read bank
+    wait_beats(expect_count - GROUP_WORDS / 2);
+    ready_style = READY_LOW;
+    wait_words(stream_count);
+    wait_dsp(300);
+    expect_status(STATUS_BUSY, 32'hFFFF_FFFF, "with the last group unread");
+    reg_write_word(ADDR_CTRL, case_ctrl & 32'h6);
+    interval_write_expect(step, entry ^ 32'h20, IN_USE, "an interval write with the last group unread");
+
+    // Drained
+    ready_style = READY_HIGH;
+    wait_beats(expect_count);
+    wait_dsp(50);
+    expect_status(0, 32'hFFFF_FFFF, "once the last group has left");
+    interval_write_expect(step, entry ^ 32'h20, 0, "an interval write once the output has drained");
+    interval_write_expect(step, entry, 0, "the interval entry written back");
+    reg_write_word(ADDR_CTRL, case_ctrl);
     finish_case();
     expect_flags(0, "the traffic");
   endtask
@@ -1398,6 +1434,7 @@ module lsdm_tb;
     wait_status(STATUS_BUSY | (32'h1 << case_ctrl[2:1]), 32'hFFFF_FFFF, "with block 5 held");
     stream_limit = stream_count;
     finish_case();
+    $display("round 0: first beat at dsp cycle %0d", round_cycle[0]);
     reg_read_word(ADDR_INFO, info);
     rounds = expect_count / ROUND_BEATS;
     if (rounds < 4) fatal($sformatf("workload has %0d rounds, at least 4 are needed", rounds));
@@ -1412,11 +1449,13 @@ module lsdm_tb;
     end
   endtask
 
-  // Small k with random gaps, then slack-band rows under a long stall
+  // Small k with random gaps, slack-band rows under a long stall, then
+  // uneven block sizes with the output held at the end
   task automatic test_stalls();
     start_run(40.0);
     smallk_part();
     slack_part();
+    uneven_part();
   endtask
 
   // Mode change, then long input gaps with reg_clk resets
