@@ -170,3 +170,29 @@ specification before the RTL was written.
        still held is carried out from its start when the reset ends
        (specification 7.2).
      - Bench runs with resets in each phase of a register transfer.
+
+3 Changes after review
+======================
+
+The change below was made after the reviews, from a layout run. It has not
+yet been reviewed by readers outside the design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The partitions close M1 to M6 over their outlines, so every
+       horizontal top wire runs in the spine. About 1,200 wires cross its
+       middle, and the 24 um spine of the plan overflowed global routing by
+       302,106 tracks.
+     - high
+     - The spine is about 50 um tall and the outline 1.84:1 (specification
+       8.2). Fewer spine wires, for example read data and output words
+       gathered along each row, would let it shrink again.
+     - Run ``first_route``, floorplan check.

@@ -366,13 +366,20 @@ horizontal spine between the rows. The main sizes are listed below.
 ==========================  ====================  ======================
 Figure                      Value                 Note
 ==========================  ====================  ======================
-Die                         561.17 x 278.64 um    aspect 2.01
-Spine height                23.76 um              eleven rows
+Die                         561.17 x 304.56 um    aspect 1.84
+Spine height                49.68 um              23 rows
 Channel between partitions  11.66 um              12 um at most
 Routing layers              M1 to M7              every third M7 track
                                                   kept free
 Power layers                M8, M9                supply pins on M9
 ==========================  ====================  ======================
+
+The spine height follows from its horizontal wiring, because the partitions
+close M1 to M6 over their outlines. About 1,200 wires cross the middle of the
+spine: the block bus of each row, the eight output paths and the table read
+data. With the spine at the plan's 24 um the first global route overflowed by
+302,106 tracks on M2, M4 and M6, so the spine was raised to about 50 um, and
+the outline became 1.84:1 (run ``first_route``).
 
 The splitter sits at the west end of the spine beside the ``fec_`` pins on
 the west edge, and the assembler at the east end beside the ``map_`` pins on

@@ -33,7 +33,7 @@ set hold_margin            10                ;# ps
 # Routing and fill
 # =============================================================================
 
-set global_route_adjustment {M2 0.45 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set global_route_adjustment {M2 0.35 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set decap_cells            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* \
                             DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}   ;# every flavour
 set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

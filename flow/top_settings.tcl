@@ -12,7 +12,7 @@ set partition_columns      4
 set partition_step_x       0.432             ;# site, M3 and M5 pitches
 set partition_step_y       2.16              ;# row and M4 pitches
 set channel_width          12.0              ;# at most, between partitions of a row
-set spine_height           24.0              ;# planned, taller if the top's cells need it
+set spine_height           50.0              ;# horizontal tracks for about 1,200 spine wires
 set spine_utilization      0.45              ;# at most, for the top's own cells
 set core_margin            2.16
 set south_margin           6.48              ;# room for the south pins to reach the channel
@@ -32,7 +32,7 @@ set spine_regions {
   {control    centre  u_reg_port.* u_control.* u_reset.*}
   {assembler  east    u_assembler.*}
 }
-set region_utilization     0.70
+set region_utilization     0.55              ;# room for the pins and buses that turn into the spine
 
 # =============================================================================
 # Pins

@@ -82,3 +82,25 @@ that the stage does not give.
      - \-
      - 2,588
      - 12,838
+   * - first_route
+     - a49a71b
+     - lsdm_part
+     - final (GDS, views)
+     - +26.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,812
+     - 35,482
+   * - first_route
+     - this commit
+     - lsdm_top
+     - global route, stopped
+     - +14.7
+     - 0
+     - +10.0
+     - 3 edges
+     - \-
+     - 3,624
+     - 23,784

@@ -21,7 +21,7 @@ TARGETS = {
     "partition": {"top_layer": "M6", "supply_layer": "M6", "orientations": {"N", "FN"}},
     "top": {"top_layer": "M7", "supply_layer": "M9", "orientations": {"N", "FS"},
             "reserved_layer": "M7", "reserved_period": 3, "max_channel_um": 12.0,
-            "spine_um": 24.0, "aspect": 2.0},
+            "spine_um": 50.0, "aspect": 2.0},
 }
 ORIENTATION_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                      "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
