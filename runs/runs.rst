@@ -94,7 +94,7 @@ that the stage does not give.
      - 6,812
      - 35,482
    * - first_route
-     - this commit
+     - 4a70f06
      - lsdm_top
      - global route, stopped
      - +14.7
