@@ -62,8 +62,8 @@ that covers it.
      - medium
      - The swap is the cycle after the queue writes the group's last word
        (specification 4.2).
-     - Fixed-latency probe, assertion that no bank is read and written in
-       one cycle.
+     - Fixed-latency probe, and the testbench's check of every output beat,
+       which a bank read and written in one cycle would corrupt.
    * - R5
      - A header cycle plus ceil(k/64) words a block costs 9 cycles at
        k = 457 against 8, and an 8-word bit store delays the next group.

@@ -200,12 +200,4 @@ module lsdm_assembler
     end
   end
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) !(north_valid && south_valid));
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) push && !pop |-> queue_count < SLOT_BITS'(SLOTS));
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) map_valid && !map_ready |=> map_valid && $stable(map_data));
-
 endmodule

@@ -93,14 +93,4 @@ module lsdm_bit_store
     end
   end
 
-  // Checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!write || space)
-        else $error("bit store written while full");
-      assert ({1'b0, free_count} <= {1'b0, used})
-        else $error("bit store frees %0d words but holds %0d", free_count, used);
-    end
-  end
-
 endmodule

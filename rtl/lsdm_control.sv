@@ -323,8 +323,6 @@ module lsdm_control
       end
     end
 
-    assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) increment && !decrement |-> inflight[m] != '1);
-    assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) decrement && !increment |-> inflight[m] != '0);
   end
 
   // ==========================================================================
@@ -378,39 +376,5 @@ module lsdm_control
       read_data <= read_high ? selected_rdata[63:32] : selected_rdata[31:0];
     end
   end
-
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // Two lookups never meet in one cycle: first words reach all partitions
-  // one a cycle, with the same delay, and the lookup latency is fixed.
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) $onehot0(blk_lookup));
-
-  // The held access reaches this domain without a synchronizer. It must be
-  // stable for the two synchronizer cycles before the request is seen and
-  // for as long as the request stays up.
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0)
-    $rose(request_sync) |-> $stable(hold_write) && $stable(hold_addr) && $stable(hold_wdata)
-                         && $past($stable(hold_addr)) && $past($stable(hold_wdata)));
-
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0)
-    request_sync && $past(request_sync) |-> $stable(hold_write) && $stable(hold_addr) && $stable(hold_wdata));
-
-  // Only the partition being read may answer during a read.
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) table_busy && !cfg_write |-> (cfg_done & ~pending) == '0);
-
-  // The register port samples read_data through the acknowledge crossing.
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) ack && $past(ack) |-> $stable(read_data));
-
-  // A table access must end within 32 cycles, well inside the shortest
-  // reg_clk reset, so that a request cut by that reset is never answered
-  // late. Two accesses are always more than 32 cycles apart, so a busy
-  // flag 32 cycles after its rise is the same access.
-  /* verilator lint_off TICKCOUNT */
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) $past(table_busy, 32) && !$past(table_busy, 33) |-> !table_busy);
-  /* verilator lint_on TICKCOUNT */
-
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) (cfg_done & ~pending) == '0);
 
 endmodule

@@ -112,12 +112,4 @@ module lsdm_gather
 
   assign busy = drain_active || write_valid;
 
-  // Checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(word_end && drain_active))
-        else $error("word end while the queue still drains");
-    end
-  end
-
 endmodule

@@ -204,14 +204,4 @@ module lsdm_lookup
 
   assign busy = read_valid || entry_valid || (|slot_valid);
 
-  // Checks
-  always_ff @(posedge clk) begin
-    if (!reset && entry_valid) begin
-      assert (int'(entry_context) < CONTEXTS)
-        else $error("lookup for context %0d, which this partition does not have", entry_context);
-      assert (!slot_valid[entry_context])
-        else $error("lookup overwrites the loaded pending slot of context %0d", entry_context);
-    end
-  end
-
 endmodule

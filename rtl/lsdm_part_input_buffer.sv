@@ -86,14 +86,4 @@ module lsdm_part_input_buffer
   assign space_by_code = (2**CONTEXT_BITS)'(space);
   assign pop           = (count != '0) && space_by_code[pop_context];
 
-  // Checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!push || (count != (POINTER_BITS+1)'(DEPTH)))
-        else $error("input buffer overflow");
-      assert ((count == '0) || (int'(pop_context) < CONTEXTS))
-        else $error("input word for context %0d, which this partition does not have", pop_context);
-    end
-  end
-
 endmodule

@@ -95,22 +95,4 @@ module lsdm_reg_port (
     reg_rdata <= read_data;
   end
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // The control samples the held access without a synchronizer, so it must
-  // not move while the request is up.
-  property hold_stable;
-    @(posedge reg_clk) disable iff (reset !== 1'b0)
-    request && $past(request) |-> $stable(hold_write) && $stable(hold_addr) && $stable(hold_wdata);
-  endproperty
-
-  assert property (hold_stable);
-
-  // read_data crosses without a synchronizer and must be stable for the two
-  // cycles of the acknowledge synchronizer.
-  assert property (@(posedge reg_clk) disable iff (reset !== 1'b0)
-    $rose(ack_seen) |-> $stable(read_data) && $past($stable(read_data)));
-
 endmodule

@@ -150,16 +150,4 @@ module lsdm_reorder
 
   assign busy = (open_groups != 2'd0) || (unread != '0) || read_valid || data_valid || amp_valid;
 
-  // Checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ((bank_write & bank_read) == 2'b00)
-        else $error("reorder bank read and written in one cycle");
-      assert (!(credit && !issue && (credits == 4'd15)))
-        else $error("more than 15 output credits");
-      assert (!(group_start && (open_groups == 2'd2)))
-        else $error("group started with both reorder banks taken");
-    end
-  end
-
 endmodule

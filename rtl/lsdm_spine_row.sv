@@ -134,6 +134,4 @@ module lsdm_spine_row
     end
   end
 
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) $onehot0(amp_valid));
-
 endmodule

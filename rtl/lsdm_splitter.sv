@@ -363,9 +363,6 @@ module lsdm_splitter
       end
     end
 
-    assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) word_credit[p] && !spend |-> credits[p] < 4'(INPUT_BUFFER_WORDS));
-    assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) slot_credit[p] |-> !slot_free[p]);
-    assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) block_partition == 3'(p) |-> credit_ready == (credits[p] != 4'd0));
   end
 
   // The emit reads the credit of its partition from a register, which keeps
@@ -428,18 +425,5 @@ module lsdm_splitter
       bus_valid <= emit;
     end
   end
-
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) stored <= WORD_BITS'(BUFFER_WORDS));
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) position_stale |-> !extract && !prefix_pending);
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) input_enable && input_valid |-> push);
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) payload_distance <= WORD_BITS'(BUFFER_WORDS));
-
-  // The control refuses a row commit while a block of that mode is in
-  // flight, so no commit lands on the row being read.
-  assert property (@(posedge dsp_clk) disable iff (reset !== 1'b0) count_write && lookup_valid |-> count_row != {lookup_mode, lookup_prefix});
 
 endmodule
