@@ -104,3 +104,14 @@ that the stage does not give.
      - \-
      - 3,624
      - 23,784
+   * - part_signoff
+     - e2333ce
+     - lsdm_part
+     - whole sign-off, SIGNOFF PASS
+     - +34.6
+     - 0
+     - +7.9
+     - \-
+     - 0
+     - 6,812
+     - 28,708 synthesized
