@@ -144,6 +144,41 @@ check-256x64: $(PART_NETLIST) $(TOP_NETLIST)
 	  $(TOP_DIR)/*.v $(TOP_DIR)/*.def $(TOP_DIR)/*.def.gz)
 
 # =============================================================================
+# Reset from X
+# =============================================================================
+
+# The reset simulation must refuse an RTL copy with one reset taken out, at
+# each level, before its verdict on the design counts.
+RESET_X     := python3 tests/reset_x/run_reset_x.py --models $(PLATFORM_DIR)/verilog/stdcell
+RESET_X_DIR := $(BUILD)/reset_x
+
+# $(call reset_x_refused,LEVEL)
+define reset_x_refused
+	mkdir -p $(RESET_X_DIR)
+	status=0; $(RESET_X) --level $(1) --rtl --bad-case --work $(RESET_X_DIR)/$(1).bad \
+	  > $(RESET_X_DIR)/$(1).bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(RESET_X_DIR)/$(1).bad.log; \
+	  echo "reset-x: the bad case of $(1) was not refused (exit $$status)"; exit 1; fi; \
+	echo "reset-x: the bad case of $(1) was refused: $$(grep ^FAIL $(RESET_X_DIR)/$(1).bad.log | head -n 1)"
+endef
+
+.PHONY: reset-x reset-x-final
+
+reset-x: $(PART_NETLIST) $(TOP_NETLIST)
+	$(call reset_x_refused,part)
+	$(call reset_x_refused,top)
+	$(RESET_X) --level part --rtl --work $(RESET_X_DIR)/part.rtl
+	$(RESET_X) --level top --rtl --work $(RESET_X_DIR)/top.rtl
+	$(RESET_X) --level part --netlist $(PART_NETLIST) --work $(RESET_X_DIR)/part.synth
+	$(RESET_X) --level top --netlist $(TOP_NETLIST) $(PART_NETLIST) --work $(RESET_X_DIR)/top.synth
+
+reset-x-final: $(PART_DIR)/final.v $(TOP_DIR)/final.v
+	$(call reset_x_refused,part)
+	$(call reset_x_refused,top)
+	$(RESET_X) --level part --netlist $(PART_DIR)/final.v --work $(RESET_X_DIR)/part.final
+	$(RESET_X) --level top --netlist $(TOP_DIR)/final.v $(PART_DIR)/final.v --work $(RESET_X_DIR)/top.final
+
+# =============================================================================
 # Model and testbench
 # =============================================================================
 
