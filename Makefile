@@ -201,6 +201,56 @@ ci:
 	scripts/ci.sh
 
 # =============================================================================
+# Flat timing
+# =============================================================================
+
+# Both levels linked from their netlists, each with its own parasitics, in
+# one session for each mode and corner. The check must refuse a dsp_clk made
+# too fast, a missing SPEF, a SPEF cut short and a constraint that matches
+# nothing before its verdict on the layout counts.
+FLAT_DIR          ?= $(BUILD)/flat_timing
+FLAT_TIMING       := scripts/flat_timing.sh
+FLAT_TOP_INPUTS   ?= --top-netlist $(TOP_DIR)/final.v --top-spef $(TOP_DIR)/final.spef
+FLAT_PART_NETLIST ?= $(PART_DIR)/final.v
+FLAT_PART_SPEF    ?= $(PART_DIR)/final.spef
+FLAT_MODES   := --mode func=constraints/lsdm_top.func.sdc --mode shift=constraints/lsdm_top.shift.sdc
+FLAT_CORNERS := --corner slow --corner fast
+FLAT_RUN = ROUTER='$(ROUTER)' LAYOUT_THREADS=$(TOOL_THREADS) LAYOUT_RC=$(RC_SETTINGS) \
+  LAYOUT_LIBERTY_SLOW='$(LIBERTY_SLOW) $(MACRO_LIBERTY)' \
+  LAYOUT_LIBERTY_FAST='$(LIBERTY_FAST) $(MACRO_LIBERTY)' \
+  $(FLAT_TIMING) $(FLAT_TOP_INPUTS) --part-netlist $(FLAT_PART_NETLIST)
+FLAT_BAD := $(FLAT_DIR)/bad
+
+# $(call flat_refused,NAME,STATUS,ARGUMENTS)
+flat_refused = status=0; $(FLAT_RUN) $(3) --out $(FLAT_BAD)/$(1) > $(FLAT_BAD)/$(1).log 2>&1 \
+  || status=$$?; \
+  if [ $$status -ne $(2) ]; then tail -n 20 $(FLAT_BAD)/$(1).log; \
+  echo "flat-timing: the bad case $(1) was not refused (exit $$status)"; exit 1; fi; \
+  echo "flat-timing: the bad case $(1) was refused (exit $$status)"
+
+.PHONY: flat-timing flat-timing-estimate
+
+flat-timing: $(TOP_DIR)/final.odb $(PART_DIR)/final.odb $(FLAT_TIMING) flow/flat_timing.tcl
+	mkdir -p $(FLAT_BAD)
+	sed 's/-period 941 /-period 600 /' constraints/lsdm_top.func.sdc > $(FLAT_BAD)/func_600ps.sdc
+	grep -q -- '-period 600 ' $(FLAT_BAD)/func_600ps.sdc
+	{ cat constraints/lsdm_top.func.sdc; echo 'set_false_path -from [get_cells no_such_cell]'; } \
+	  > $(FLAT_BAD)/func_unread.sdc
+	awk '/^\*D_NET/ { nets++ } nets > 18000 { exit } { print }' $(FLAT_PART_SPEF) > $(FLAT_BAD)/part_cut.spef
+	rm -f $(FLAT_BAD)/missing.spef
+	$(call flat_refused,period,1,--part-spef $(FLAT_PART_SPEF) --mode func=$(FLAT_BAD)/func_600ps.sdc --corner slow)
+	$(call flat_refused,spef_missing,2,--part-spef $(FLAT_BAD)/missing.spef $(FLAT_MODES) $(FLAT_CORNERS))
+	$(call flat_refused,spef_cut,2,--part-spef $(FLAT_BAD)/part_cut.spef --mode func=constraints/lsdm_top.func.sdc --corner slow)
+	$(call flat_refused,unread,2,--part-spef $(FLAT_PART_SPEF) --mode func=$(FLAT_BAD)/func_unread.sdc --corner slow)
+	$(FLAT_RUN) --part-spef $(FLAT_PART_SPEF) $(FLAT_MODES) $(FLAT_CORNERS) --out $(FLAT_DIR)/flat
+
+# Before the top is routed, its nets are estimated from the placement of its
+# clock tree stage. The figures are for development and never for sign-off.
+flat-timing-estimate: $(TOP_DIR)/7_cts.odb $(PART_DIR)/final.odb $(FLAT_TIMING) flow/flat_timing.tcl
+	$(FLAT_RUN) --estimate-top-from $(TOP_DIR)/7_cts.odb --part-spef $(FLAT_PART_SPEF) \
+	  $(FLAT_MODES) $(FLAT_CORNERS) --out $(FLAT_DIR)/estimate
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
