@@ -209,6 +209,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # this edge faces the spine in both. The groups follow the spine's data flow:
 # block words arrive from the splitter in the west, amplitudes leave for the
 # assembler in the east, and the register port feeds the centre.
+#
+# The pins of a group are spread evenly over its share of the edge, one M5
+# track each. Left to the pin placer, each bus gathered into a few microns
+# (64 amplitude pins in 6 um), and the top's global route overflowed where
+# those wires met the spine.
+set pin_layer [[ord::get_db_tech] findLayer [lindex $pin_layers 0]]
+set tracks [[$block findTrackGrid $pin_layer] getGridX]
+set pin_width [microns [$pin_layer getWidth]]
+set used_tracks {}
 foreach group $pin_groups {
   set from  [expr {$core_llx + [lindex $group 0] * $core_width}]
   set to    [expr {$core_llx + [lindex $group 1] * $core_width}]
@@ -218,11 +227,22 @@ foreach group $pin_groups {
       lappend ports [get_full_name $port]
     }
   }
-  set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $pin_edge $from $to]
+  set step [expr {($to - $from) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    set target [dbu [expr {$from + ($index + 0.5) * $step}]]
+    set track [lsearch -sorted -integer -bisect $tracks $target]
+    while {[lindex $tracks $track] in $used_tracks} {
+      incr track
+    }
+    lappend used_tracks [lindex $tracks $track]
+    place_pin -pin_name $port -layer [$pin_layer getName] \
+      -location [list [microns [lindex $tracks $track]] 0] \
+      -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    incr index
+  }
+  puts [format "Floorplan: %d pins from x %.2f to %.2f, %.3f um apart" [llength $ports] $from $to $step]
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers \
-  -min_distance $pin_min_distance -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude top:*
 
 run_hook partition_floorplan
 save_stage 1_floorplan

@@ -32,8 +32,7 @@ set macro_halo_y           1.08
 
 set pin_edge               bottom
 set pin_layers             {M5}
-set pin_layers_horizontal  {M4}              ;# required by the pin placer, left unused
-set pin_min_distance       2                 ;# tracks
+set pin_length             0.084
 
 # Port groups along the spine edge, west to east, as shares of its length
 set pin_groups {

@@ -18,35 +18,22 @@ foreach {layer adjustment} $global_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc overflow_of {report} {
-  set overflow 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach {match count} [regexp -all -inline {congestion:([0-9]+)} [read $channel]] {
-      incr overflow $count
-    }
-    close $channel
-  }
-  return $overflow
-}
-
 # =============================================================================
 # Route and repair
 # =============================================================================
 
+# The first route may overflow, since repair is timed on its wires and the
+# route that detailed routing follows is made again after the repair.
 set congestion $out_dir/reports/8_grt_congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 set before [report_stage_timing 8_grt_first]
 
-# Cells that the repair adds or moves are routed again incrementally.
-global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $congestion
 
 # =============================================================================
 # Decap
@@ -58,16 +45,31 @@ filler_placement [concat $decap_cells $filler_cells]
 global_connect
 check_placement
 
+# =============================================================================
+# Final global route
+# =============================================================================
+
+# This route must end with no gcell edge over its adjusted capacity, or
+# detailed routing is not started. The router writes the report only when
+# some edge is over, and the database is kept for the congestion map.
+file delete -force $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+set overflow 0
+if {[file exists $congestion]} {
+  set channel [open $congestion]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+if {$overflow > 0} {
+  save_stage 8_grt_overflow
+  error "Global route: $overflow gcell edges over capacity, see $congestion and 8_grt_overflow.odb"
+}
+
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
 set figures [report_stage_timing 8_grt]
 dict set figures first_wns_ps  [dict get $before wns_ps]
 dict set figures first_hold_ps [dict get $before hold_ps]
-dict set figures overflow [overflow_of $congestion]
+dict set figures overflow $overflow
 save_stage 8_grt
 write_figures 8_grt $figures
-
-# Detailed routing is not started on a global route that overflows.
-if {[dict get $figures overflow] > 0} {
-  error "Global route: [dict get $figures overflow] gcell edges over capacity, see $congestion"
-}
