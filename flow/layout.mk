@@ -97,7 +97,8 @@ $(eval $(call layout_stages,lsdm_part,$(PART_DIR),PART_LAYOUT_ENV,flow/partition
   flow/partition_grid.tcl,flow/partition_settings.tcl,$(PART_NETLIST) $(PART_SDC)))
 
 $(eval $(call layout_stages,lsdm_top,$(TOP_DIR),TOP_LAYOUT_ENV,flow/top_floorplan.tcl, \
-  flow/top_grid.tcl,flow/top_settings.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT)))
+  flow/top_grid.tcl,flow/top_settings.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT) \
+  $(wildcard $(LAYOUT_HOOKS)/top_*.tcl)))
 
 # Abstract of the placed partition, for floorplanning the top
 $(PART_ABSTRACT): $(PART_DIR)/5_placed.odb flow/abstract.tcl

@@ -125,50 +125,19 @@ for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserv
 puts "Floorplan: $reserved reserved $reserved_layer tracks"
 
 # =============================================================================
-# Spine regions
+# Spine edges
 # =============================================================================
 
-# The splitter stands at the west end of the spine beside the stream input,
-# the assembler at the east end beside the output, and the register port,
-# crossings and reset synchronizers at the centre above the middle channel.
-# The placer keeps all other cells out of a region, so each is only as long
-# as its own cells need at the region utilization.
-set spine_llx $core_llx
-set spine_urx $core_urx
-set spine_middle [expr {($channel_llx + $channel_urx) / 2}]
-foreach region_spec $spine_regions {
-  lassign $region_spec name anchor
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getRegion] ne "NULL" || [$master isBlock]} {
-      continue
-    }
-    foreach pattern [lrange $region_spec 2 end] {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        break
-      }
-    }
-  }
-  if {[llength $members] == 0} {
-    error "Floorplan: no cell matches the spine region $name"
-  }
-  set length [expr {max($spine, $area / ($spine * $region_utilization))}]
-  switch $anchor {
-    west   {set from $spine_llx}
-    east   {set from [expr {$spine_urx - $length}]}
-    centre {set from [expr {$spine_middle - $length / 2}]}
-  }
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [dbu $from] [dbu $spine_lly] [dbu [expr {$from + $length}]] [dbu $spine_ury]
-  foreach inst $members {
-    $region addInst $inst
-  }
-  puts [format "Floorplan: spine region %s, %d cells of %.1f um2 in %.1f um from x %.1f" \
-    $name [llength $members] $area $length $from]
+# Every partition pin is reached across the spine's two long edges, where the
+# wires turn from the spine's horizontal tracks into the pins. Soft
+# blockages along both edges keep the placer's cells out of that band, and
+# repair may still use it. The top's own logic is placed by its connections,
+# with no region: the splitter toward the west, the register port above the
+# middle channel and the assembler toward the east.
+foreach {lly ury} [list $spine_lly [expr {$spine_lly + $spine_edge_band}] \
+                        [expr {$spine_ury - $spine_edge_band}] $spine_ury] {
+  set blockage [odb::dbBlockage_create $block [dbu $core_llx] [dbu $lly] [dbu $core_urx] [dbu $ury]]
+  $blockage setSoft
 }
 
 # =============================================================================
@@ -194,12 +163,60 @@ proc port_names {patterns} {
 }
 
 # The stream input enters the spine from the west and leaves it in the east.
-# The register port, clocks, resets and scan come from the south edge into
-# the middle channel.
+# The register port, clocks, resets and the top's own scan chains come from
+# the south edge into the middle channel.
 set spine_range [format "%.3f-%.3f" $spine_lly $spine_ury]
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$spine_range
 set_io_pin_constraint -pin_names [port_names $east_ports] -region right:$spine_range
-set_io_pin_constraint -pin_names [port_names $south_ports] -region [format "bottom:%.3f-%.3f" \
+
+# The scan ports of each partition stand on the south edge below its column,
+# level with the partition's own scan pins, and reach them on M7 over the
+# south partition. Brought through the middle channel, their 192 wires
+# crowded the south margin and the spine's lower edge.
+set scan_low  {}
+set scan_high {}
+foreach mterm [$partition getMTerms] {
+  if {![string match scan_* [$mterm getName]] || [$mterm getName] eq "scan_en"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  lappend scan_low  [microns [$box xMin]]
+  lappend scan_high [microns [$box xMax]]
+}
+set scan_low  [tcl::mathfunc::min {*}$scan_low]
+set scan_high [tcl::mathfunc::max {*}$scan_high]
+
+set column_scan_ports {}
+for {set column 0} {$column < $partition_columns} {incr column} {
+  set names {}
+  foreach inst [list [lindex $partitions $column] [lindex $partitions [expr {$column + $partition_columns}]]] {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match scan_in* $pin] && ![string match scan_out* $pin]} {
+        continue
+      }
+      set ports [[$iterm getNet] getBTerms]
+      if {[llength $ports] != 1} {
+        error "Floorplan: [$inst getName]/$pin does not reach exactly one top port"
+      }
+      lappend names [[lindex $ports 0] getName]
+    }
+  }
+  set x [microns [[[lindex $partitions $column] getBBox] xMin]]
+  set from [expr {$x + $scan_low - $scan_pin_spread}]
+  set to   [expr {$x + $scan_high + $scan_pin_spread}]
+  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $from $to]
+  lappend column_scan_ports {*}$names
+  puts [format "Floorplan: %d scan ports below column %d, x %.1f to %.1f" [llength $names] $column $from $to]
+}
+
+set middle_ports {}
+foreach name [port_names $south_ports] {
+  if {$name ni $column_scan_ports} {
+    lappend middle_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $middle_ports -region [format "bottom:%.3f-%.3f" \
   [expr {$channel_llx - $pin_south_spread}] [expr {$channel_urx + $pin_south_spread}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:*

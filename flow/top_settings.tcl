@@ -12,8 +12,9 @@ set partition_columns      4
 set partition_step_x       0.432             ;# site, M3 and M5 pitches
 set partition_step_y       2.16              ;# row and M4 pitches
 set channel_width          12.0              ;# at most, between partitions of a row
-set spine_height           50.0              ;# horizontal tracks for about 1,200 spine wires
+set spine_height           51.84             ;# horizontal tracks for about 1,200 spine wires
 set spine_utilization      0.45              ;# at most, for the top's own cells
+set spine_edge_band        4.32              ;# free of cells along each long edge
 set core_margin            2.16
 set south_margin           6.48              ;# room for the south pins to reach the channel
 set partition_halo         1.08
@@ -25,15 +26,6 @@ set tie_low_pin            L
 set withdrawn_shape        256x64
 set macro_orientations     {R0 MX}
 
-# Spine regions from west to east, each with its anchor and the cells whose
-# names match its patterns
-set spine_regions {
-  {splitter   west    u_splitter.*}
-  {control    centre  u_reg_port.* u_control.* u_reset.*}
-  {assembler  east    u_assembler.*}
-}
-set region_utilization     0.55              ;# room for the pins and buses that turn into the spine
-
 # =============================================================================
 # Pins
 # =============================================================================
@@ -42,6 +34,7 @@ set pin_layers_vertical    {M5 M3}
 set pin_layers_horizontal  {M4 M6}
 set pin_min_distance       2                 ;# tracks
 set pin_south_spread       24.0              ;# each side of the middle channel
+set scan_pin_spread        8.0               ;# each side of a partition's scan pins
 set west_ports             {fec_*}
 set east_ports             {map_*}
 set south_ports            {reg_* dsp_clk reg_clk dsp_rst_n reg_rst_n scan_*}
