@@ -19,6 +19,18 @@ if {[llength $corners] > 1} {
   }
 }
 
+# One extraction, read for each corner, since a file read once for both left
+# the fast corner's hold a few ps from sign-off's
+proc read_extraction {spef} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
 # Constraints after the clock tree: port budgets against the mean arrival
 proc read_tree_constraints {} {
   set ::clock_tree_built 1

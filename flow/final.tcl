@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(LAYOUT_ROUTE_SETTINGS)
 
-read_stage 9_route
+read_stage 10_eco
 read_tree_constraints
 
 filler_placement $filler_cells
@@ -29,7 +29,7 @@ write_verilog -remove_cells [concat $filler_cells $decap_cells $tap_cell] $out_d
 
 extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+read_extraction $out_dir/final.spef
 report_clock_skew -digits 1
 set figures [report_stage_timing final]
 dict set figures router_violations $violations

@@ -194,18 +194,27 @@ $(1)/$(3).odb: $(1)/$(3).stamp
 
 endef
 
-# $(call route_stages,DIR,ENV,INPUTS)
+# The ECO on the routed database repairs hold at the fast corner alone, as
+# sign-off times it. With both corners in one session, the port budgets'
+# reference register was picked over both, which moved a port's hold by 9 ps.
+# $(call route_stages,DIR,ENV,ECO_ENV,INPUTS)
 define route_stages
-$(call route_stage,$(1),$(2),6_scan,5_placed,flow/scan_stitch.tcl,$(3))
-$(call route_stage,$(1),$(2),7_cts,6_scan,flow/cts.tcl,$(3))
-$(call route_stage,$(1),$(2),8_grt,7_cts,flow/route_global.tcl,$(3))
-$(call route_stage,$(1),$(2),9_route,8_grt,flow/route_detailed.tcl,$(3))
-$(call route_stage,$(1),$(2),final,9_route,flow/final.tcl,$(3))
+$(call route_stage,$(1),$(2),6_scan,5_placed,flow/scan_stitch.tcl,$(4))
+$(call route_stage,$(1),$(2),7_cts,6_scan,flow/cts.tcl,$(4))
+$(call route_stage,$(1),$(2),8_grt,7_cts,flow/route_global.tcl,$(4))
+$(call route_stage,$(1),$(2),9_route,8_grt,flow/route_detailed.tcl,$(4))
+$(call route_stage,$(1),$(3),10_eco,9_route,flow/eco.tcl,$(4))
+$(call route_stage,$(1),$(2),final,10_eco,flow/final.tcl,$(4))
 endef
 
-$(eval $(call route_stages,$(PART_DIR),PART_ROUTE_ENV, \
+PART_ECO_ENV = $(call part_view_env,fast)
+TOP_ECO_ENV = $(call route_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
+  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,fast, \
+  $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
+
+$(eval $(call route_stages,$(PART_DIR),PART_ROUTE_ENV,PART_ECO_ENV, \
   flow/partition_settings.tcl flow/partition_route_settings.tcl $(PART_SDC)))
-$(eval $(call route_stages,$(TOP_DIR),TOP_ROUTE_ENV, \
+$(eval $(call route_stages,$(TOP_DIR),TOP_ROUTE_ENV,TOP_ECO_ENV, \
   flow/top_settings.tcl flow/top_route_settings.tcl $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)))
 
 $(PART_DIR)/final.def $(TOP_DIR)/final.def $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef: ;

@@ -24,7 +24,7 @@ save_stage 9_route
 
 extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
 write_spef $out_dir/9_route.spef
-read_spef $out_dir/9_route.spef
+read_extraction $out_dir/9_route.spef
 set figures [report_stage_timing 9_route]
 dict set figures router_violations $violations
 write_figures 9_route $figures
