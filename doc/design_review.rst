@@ -174,8 +174,8 @@ specification before the RTL was written.
 3 Changes after review
 ======================
 
-The change below was made after the reviews, from a layout run. It has not
-yet been reviewed by readers outside the design work.
+The changes below were made after the reviews, from layout runs. They have
+not yet been reviewed by readers outside the design work.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,17 @@ yet been reviewed by readers outside the design work.
        8.2). Fewer spine wires, for example read data and output words
        gathered along each row, would let it shrink again.
      - Run ``first_route``, floorplan check.
+   * - C2
+     - Fences kept the splitter, the register port and the assembler at the
+       west end, the centre and the east end of the spine. Only registers
+       and clock gates keep their module's name in the flat netlist, so the
+       gates of the splitter's bit-count copy were placed outside its fence,
+       and its register outputs crossing the fence's edge overflowed the
+       global route by 12,534 gcell edges.
+     - high
+     - The top's cells are placed by their connections with no fence. The
+       splitter lies in the western half of the spine and the assembler
+       east of the centre, cells keep 5.4 um off the spine's long edges,
+       and the spine is 51.84 um (specification 8.2).
+     - Run ``top_route``, floorplan check.
+

@@ -366,8 +366,10 @@ horizontal spine between the rows. The main sizes are listed below.
 ==========================  ====================  ======================
 Figure                      Value                 Note
 ==========================  ====================  ======================
-Die                         561.17 x 304.56 um    aspect 1.84
-Spine height                49.68 um              23 rows
+Die                         561.17 x 306.72 um    aspect 1.83
+Spine height                51.84 um              24 steps of 2.16 um
+Cell-free band              5.4 um                along each long edge
+                                                  of the spine
 Channel between partitions  11.66 um              12 um at most
 Routing layers              M1 to M7              every third M7 track
                                                   kept free
@@ -378,16 +380,26 @@ The spine height follows from its horizontal wiring, because the partitions
 close M1 to M6 over their outlines. About 1,200 wires cross the middle of the
 spine: the block bus of each row, the eight output paths and the table read
 data. With the spine at the plan's 24 um the first global route overflowed by
-302,106 tracks on M2, M4 and M6, so the spine was raised to about 50 um, and
-the outline became 1.84:1 (run ``first_route``).
+302,106 tracks on M2, M4 and M6, so the spine was raised to about 50 um (run
+``first_route``). The output words and the read data of each partition leave
+its pins and run along the spine's edge to the row and read selects, so the
+cells are kept out of a band of 5.4 um along both long edges, and the spine
+is 51.84 um (run ``top_route``).
 
-The splitter sits at the west end of the spine beside the ``fec_`` pins on
-the west edge, and the assembler at the east end beside the ``map_`` pins on
-the east edge. The register port, the crossings and the reset synchronizers
-sit at the centre of the spine and are fed from the south-edge pins through
-the channel between the two middle south partitions. Every third M7 track is
-obstructed over the whole outline, because the chip top routes host buses on
-those tracks. The top's M7 straps and vias use only the other tracks.
+The top's own cells are placed by their connections, with no fence. The
+splitter lies in the western half of the spine, between x = 76 and 267 um,
+because its block buses feed all eight partitions. The register port, the
+crossings and the reset synchronizers lie at the centre above the channel
+between the two middle south partitions, through which the register port,
+clocks and resets enter from the south edge. The assembler lies between
+x = 444 and 464 um, east of the centre. Every third M7 track is obstructed
+over the whole outline, because the chip top routes host buses on those
+tracks. The top's M7 straps and vias use only the other tracks.
+
+The scan ports of each partition stand on the south edge below its column,
+level with the partition's own scan pins, and reach them on M7 over the south
+partition. The partition's pins are spread evenly over their groups, one M5
+track apart at least.
 
 9 Power
 =======

@@ -14,7 +14,7 @@ set partition_step_y       2.16              ;# row and M4 pitches
 set channel_width          12.0              ;# at most, between partitions of a row
 set spine_height           51.84             ;# horizontal tracks for about 1,200 spine wires
 set spine_utilization      0.45              ;# at most, for the top's own cells
-set spine_edge_band        4.32              ;# free of cells along each long edge
+set spine_edge_band        5.4               ;# free of cells along each long edge
 set core_margin            2.16
 set south_margin           6.48              ;# room for the south pins to reach the channel
 set partition_halo         1.08
