@@ -272,12 +272,51 @@ PART_FINAL ?= $(PART_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/lsdm_part.
 TOP_FINAL  ?= $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
   $(foreach corner,slow typical fast,$(PART_DIR)/lsdm_part.$(corner).lib)
 
-signoff: signoff-top
-
-signoff-part: $(PART_NETLIST) $(PART_FINAL) check-256x64
+signoff-part: $(PART_NETLIST) $(PART_FINAL)
 	signoff run signoff/lsdm_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/lsdm_part
 
-signoff-top: signoff-part $(TOP_NETLIST) $(TOP_FINAL) check-256x64
+signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
 	signoff run signoff/lsdm_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/lsdm_top
+
+# =============================================================================
+# Targets that the sign-off command does not measure
+# =============================================================================
+
+.PHONY: ir-split slvt-share
+
+# Each check must refuse its hand-written bad case before its verdict on the
+# layout counts.
+# $(call refused_case,NAME,COMMAND)
+refused_case = status=0; $(2) > $(BUILD)/$(1).bad.log 2>&1 || status=$$?; \
+  if [ $$status -ne 1 ]; then cat $(BUILD)/$(1).bad.log; \
+  echo "$(1): the bad case was not refused (exit $$status)"; exit 1; fi; \
+  echo "$(1): the bad case was refused: $$(grep -m 1 -e FAIL -e OVER $(BUILD)/$(1).bad.log)"
+
+# Static IR drop of both levels against their shares of the block's 3%
+IR_SPLIT := python3 scripts/check_ir_split.py
+ir-split:
+	$(call refused_case,ir-split,$(IR_SPLIT) \
+	  --level lsdm_part signoff/lsdm_part.limits.toml $(BUILD)/signoff/lsdm_part/report.json \
+	  --level lsdm_top signoff/lsdm_top.limits.toml tests/cases/ir_split_bad/lsdm_top.report.json)
+	$(IR_SPLIT) --level lsdm_part signoff/lsdm_part.limits.toml $(BUILD)/signoff/lsdm_part/report.json \
+	  --level lsdm_top signoff/lsdm_top.limits.toml $(BUILD)/signoff/lsdm_top/report.json
+
+# SLVT share of the final netlists, the partition counted once a copy
+SLVT_SHARE := python3 scripts/check_slvt.py
+slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
+	$(call refused_case,slvt-share,$(SLVT_SHARE) tests/cases/slvt_bad/netlist.v)
+	$(SLVT_SHARE) $(PART_DIR)/final.v:8 $(TOP_DIR)/final.v
+
+# make signoff runs the command at both levels and then every own check, and
+# fails at the end if any of them failed.
+OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
+  reset-x-final flat-timing latency ir-split
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
