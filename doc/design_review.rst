@@ -69,7 +69,8 @@ that covers it.
        k = 457 against 8, and an 8-word bit store delays the next group.
      - medium
      - Header fields travel as side-band bits of the first word, and the bit
-       store has nine words a context (specification 2.3, 2.6).
+       store has nine words a context, ten since change C3 (specification
+       2.3, 2.6).
      - Bench workload at the top-rate mode (k of 490 or more) with its
        throughput figure.
    * - R6
@@ -138,9 +139,8 @@ specification before the RTL was written.
        (specification 4.1). The nine-word depth was rechecked for k of 449
        to 460, which needs eight words but frees them late. The model's
        estimate is 23.78 of 24 amplitudes a cycle there at ``LANES`` = 3
-       (23.43 with eight words), while the top-rate mode keeps 24.00. This
-       shortfall stays open; a tenth word or a window that reads 32 bits
-       ahead would remove it.
+       (23.43 with eight words), while the top-rate mode keeps 24.00. A
+       tenth word removes the shortfall (change C3).
      - Bench run with long ``fec_valid`` gaps, model bit-store estimate.
    * - S3
      - ``map_ready`` stays low after a swap. The next group ends, the swap
@@ -209,4 +209,12 @@ not yet been reviewed by readers outside the design work.
        east of the centre, cells keep 5.4 um off the spine's long edges,
        and the spine is 51.84 um (specification 8.2).
      - Run ``top_route``, floorplan check.
+   * - C3
+     - With nine words a context, mode 2 of the model's tables (k of 451 to
+       460) runs at 23.78 of 24 amplitudes a cycle, because a block of eight
+       words waits for the running codeword to free its word 6.
+     - medium
+     - The bit store has ten words a context (specification 2.6). The model
+       check holds every mode to the full rate.
+     - Model check ``bit store``, partition synthesis and layout.
 

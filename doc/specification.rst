@@ -117,8 +117,10 @@ only cycles with no lookup, so the lookup latency is fixed (section 5).
 2.6 Bit store
 -------------
 
-Each context keeps the payload words of its blocks in a circular store of nine
-64-bit words. A word is freed when its last bit has entered the lane's bit
+Each context keeps the payload words of its blocks in a circular store of ten
+64-bit words. Nine words held the full rate in the top mode but not at k of
+451 to 460, where a block of eight words can bring its last word only after
+the running codeword has freed its word 6. A word is freed when its last bit has entered the lane's bit
 window. The words
 of the next block are written while the current codeword consumes the earlier
 ones. A lane that has used all payload bits of its block shifts in zeros, and

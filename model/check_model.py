@@ -360,40 +360,44 @@ def occupancy_blocks(table, mode, prefixes):
 
 
 def bit_store(table):
-    # Only the top mode is held to full rate. The other modes are printed,
-    # because their result depends on when the lane frees a word.
-    nine = model.BIT_STORE_WORDS
+    # Every mode must keep the full rate with the package's store depth
+    store = model.BIT_STORE_WORDS
+    full_rate = 8 * model.LANES - 1e-9
+    short_modes = []
     shaped = tuple(range(model.ROWS_PER_MODE - len(model.SPECIAL_ROWS)))
-    print(f"      mode  no limit  {nine} words          {nine - 1} words          no limit, {WINDOW_BITS}-bit window")
+    print(f"      mode  no limit  {store} words          {store - 1} words          no limit, {WINDOW_BITS}-bit window")
     for mode in range(model.MODES):
         prefixes = shaped if mode == 0 else tuple(range(model.ROWS_PER_MODE))
         blocks, codewords = occupancy_blocks(table, mode, prefixes)
         demand = model.simulate_bit_store(blocks, codewords, None)
-        full = model.simulate_bit_store(blocks, codewords, nine)
-        short = model.simulate_bit_store(blocks, codewords, nine - 1)
+        full = model.simulate_bit_store(blocks, codewords, store)
+        short = model.simulate_bit_store(blocks, codewords, store - 1)
         windowed = model.simulate_bit_store(blocks, codewords, None, window_bits=WINDOW_BITS)
         print(f"      {mode:4d}  {demand.max_words:2d} words  {full.amplitudes_per_cycle:5.2f} ampl/cycle  "
               f"{short.amplitudes_per_cycle:5.2f} ampl/cycle  {windowed.max_words:2d} words")
+        if full.amplitudes_per_cycle < full_rate:
+            short_modes.append(f"mode {mode} {full.amplitudes_per_cycle:.2f}")
+    require(not short_modes, f"below {8 * model.LANES} amplitudes a cycle with {store} words: {', '.join(short_modes)}")
 
     top = model.MODES - 1
-    full_rate = 8 * model.LANES - 1e-9
     blocks, codewords = occupancy_blocks(table, top, tuple(range(model.ROWS_PER_MODE)))
-    full = model.simulate_bit_store(blocks, codewords, nine)
+    full = model.simulate_bit_store(blocks, codewords, store)
     require(full.amplitudes_per_cycle >= full_rate, f"top mode {full.amplitudes_per_cycle:.2f} amplitudes a cycle")
 
     # Credit round trip, bus delay plus credit delay
     for delay in (4, 5):
-        loop = model.simulate_bit_store(blocks, codewords, nine, bus_delay=delay, credit_delay=delay)
+        loop = model.simulate_bit_store(blocks, codewords, store, bus_delay=delay, credit_delay=delay)
         print(f"      top mode, credit round trip {2 * delay:2d} cycles: {loop.amplitudes_per_cycle:5.2f} ampl/cycle")
 
     # Extra cycles before each group start that still keep the full rate
     margin = 0
     while margin < 200:
-        late = model.simulate_bit_store(blocks, codewords, nine, start_delay=margin + 1)
+        late = model.simulate_bit_store(blocks, codewords, store, start_delay=margin + 1)
         if late.amplitudes_per_cycle < full_rate:
             break
         margin += 1
-    return f"top mode at full rate with {nine} words, at most {full.max_words} used, {margin} cycles of start margin"
+    return (f"every mode at full rate with {store} words, the top mode using at most {full.max_words} "
+            f"with {margin} cycles of start margin")
 
 
 # ----------------------------------------------------------------------------

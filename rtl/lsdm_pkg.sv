@@ -12,7 +12,7 @@ package lsdm_pkg;
   localparam int CODEWORD_LENGTH    = 256;
   localparam int WORDS_PER_CODEWORD = 8;
   localparam int GROUP_WORDS        = CONTEXTS * WORDS_PER_CODEWORD;
-  localparam int BIT_STORE_WORDS    = 9;
+  localparam int BIT_STORE_WORDS    = 10;
   localparam int INPUT_BUFFER_WORDS = 8;
 
   // Arithmetic coding
