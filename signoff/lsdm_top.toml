@@ -92,6 +92,15 @@ from   = ["u_reg_port.hold_*", "u_control.read_data*"]
 reason = "the held access and the read data stay still while the synchronized request or acknowledge that loads them is up"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]"]
+reason = "the block forms the parity bit of every table word itself and ignores bit 31 of a write (interface, section 2.2)"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
