@@ -192,8 +192,8 @@ not yet been reviewed by readers outside the design work.
        middle, and the 24 um spine of the plan overflowed global routing by
        302,106 tracks.
      - high
-     - The spine is about 50 um tall and the outline 1.84:1 (specification
-       8.2). Fewer spine wires, for example read data and output words
+     - The spine is about 50 um tall, 51.84 um since change C2, and the
+       outline 1.85:1 (specification 8.2). Fewer spine wires, for example read data and output words
        gathered along each row, would let it shrink again.
      - Run ``first_route``, floorplan check.
    * - C2
@@ -217,4 +217,55 @@ not yet been reviewed by readers outside the design work.
      - The bit store has ten words a context (specification 2.6). The model
        check holds every mode to the full rate.
      - Model check ``bit store``, partition synthesis and layout.
+
+4 Review of the changes
+=======================
+
+Changes C1 and C2 were reviewed against the requirements and the plan by a
+reader outside the design work, from the documents alone. The findings and
+their answers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The cell-free bands along the spine's edges hold no cells, so each
+       partition output that runs along them must drive its whole run. At a
+       cut at x = 275 um the north band carries 268 wires of the two western
+       north partitions against about 253 free tracks, and a run of 311 um
+       loads a partition output with 53 fF, where the partition was closed
+       for 4 fF.
+     - medium
+     - The blockages are soft, so repair may still buffer in the bands, and
+       the global route that follows the repair is clean. The partitions'
+       timing views carry the real load at the top, whose sign-off times
+       slew, capacitance and slack on them. Flat timing times every
+       partition output with its routed top net. The band width itself was
+       found by global routes (run ``top_route``), not by a cut count.
+     - Top sign-off electrical and slack checks, flat timing.
+   * - V2
+     - The 1,200 spine wires of C1 are the total of every spine wire, not
+       the count at any one cut, which is at most about 850. The 24 um
+       overflow was measured with the fences in place, and no fence-free
+       route at a smaller spine is recorded. The outline aspect and the
+       margins were not derived.
+     - low
+     - Fence-free global routes at 49.68 um left 2 to 12 edges over capacity
+       and one at 51.84 um none (run ``top_route``). A spine below 49.68 um
+       was not tried. The margins and the aspect are now derived in the
+       specification, section 8.2.
+     - Run ``top_route``, floorplan check of the spine and outline.
+   * - V3
+     - No document said which row and column each partition occupies, so
+       the positions of the scan ports could not be worked out.
+     - low
+     - The specification, section 8.2, lists every partition's row, column,
+       orientation, origin and scan port range.
+     - Floorplan check of partition rows, scan shift check.
 

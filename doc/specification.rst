@@ -332,16 +332,18 @@ wrapped, and no chain ends on a first synchronizer stage.
 
 The partition outline follows from its synthesized area at the starting
 utilization of 53%, counted as sign-off counts it (standard cells, taps and
-macros over the core). At ``LANES`` = 3 the netlist holds 28,989 cells, which
-with scan flops, taps and the five macros gives a die of 130.46 x 123.12 um.
-Its figures after placement are listed below (run ``first_placement``).
+macros over the core). At ``LANES`` = 3 with ten bit-store words a context
+the netlist holds 30,341 cells, which with scan flops, taps and the five
+macros gives a die of 133.92 x 125.28 um, with a margin of 2.16 um (eight
+rows) around the core for the supply ring's vias and the pins. Its figures
+after placement are listed below (run ``top_route``).
 
 ==========================  ====================  ======================
 Figure                      Value                 Note
 ==========================  ====================  ======================
-Die                         130.46 x 123.12 um
-Core                        126.14 x 118.80 um
-Utilization at start        53.3%                 54.0% placed
+Die                         133.92 x 125.28 um
+Core                        129.60 x 120.96 um
+Utilization at start        53.2%                 53.9% placed
 Macro area                  1,776 um2             with halos
 Routing layers              M1 to M6              supply pins on M6
 ==========================  ====================  ======================
@@ -356,7 +358,8 @@ the core edge, so that no narrow row without taps is left beside them.
 
 Every port is on the south edge on M5, which faces the spine in the north
 row. From west to east the pins are grouped as ``blk_``, ``cfg_``, clock,
-reset and scan, then ``amp_``, in the order of the spine's data flow.
+reset and scan, then ``amp_``, in the order of the spine's data flow, and the
+pins of a group are spread evenly over its share of the edge.
 
 8.2 Top
 -------
@@ -368,7 +371,7 @@ horizontal spine between the rows. The main sizes are listed below.
 ==========================  ====================  ======================
 Figure                      Value                 Note
 ==========================  ====================  ======================
-Die                         561.17 x 306.72 um    aspect 1.83
+Die                         574.99 x 311.04 um    aspect 1.85
 Spine height                51.84 um              24 steps of 2.16 um
 Cell-free band              5.4 um                along each long edge
                                                   of the spine
@@ -388,20 +391,42 @@ its pins and run along the spine's edge to the row and read selects, so the
 cells are kept out of a band of 5.4 um along both long edges, and the spine
 is 51.84 um (run ``top_route``).
 
-The top's own cells are placed by their connections, with no fence. The
-splitter lies in the western half of the spine, between x = 76 and 267 um,
+The core is 2.16 um inside the die on the west, north and east edges, and
+6.48 um on the south edge, where the register port, clock, reset and scan
+pins turn toward the channels.
+
+The top's own cells are placed by their connections, with no fence. Most of
+the splitter's cells lie between x = 150 and 314 um, just west of the centre,
 because its block buses feed all eight partitions. The register port, the
 crossings and the reset synchronizers lie at the centre above the channel
 between the two middle south partitions, through which the register port,
-clocks and resets enter from the south edge. The assembler lies between
-x = 444 and 464 um, east of the centre. Every third M7 track is obstructed
+clocks and resets enter from the south edge. Most of the assembler's cells
+lie between x = 447 and 472 um, east of the centre. The figures are the 5th
+and 95th percentiles of the cells' x positions in run ``top_route``. Every third M7 track is obstructed
 over the whole outline, because the chip top routes host buses on those
 tracks. The top's M7 straps and vias use only the other tracks.
 
-The scan ports of each partition stand on the south edge below its column,
-level with the partition's own scan pins, and reach them on M7 over the south
-partition. The partition's pins are spread evenly over their groups, one M5
-track apart at least.
+The partitions are placed as listed below. Partition p holds scan chains
+12p to 12p + 11, and its scan ports stand on the south edge below its
+column, level with the partition's own scan pins, so that they reach them on
+M7 over the south partition. The top's own chains (96 to 99), ``scan_en`` and
+the register port, clock and reset pins stand on the south edge within 24 um
+of the middle channel.
+
+=========  =====  ======  ===========  ===============  ======================
+Partition  Row    Column  Orientation  Origin (um)      Scan ports, x (um)
+=========  =====  ======  ===========  ===============  ======================
+0          north  0       R0           2.16, 183.60     78.0 to 102.8
+1          north  1       R0           147.74, 183.60   223.6 to 248.4
+2          north  2       R0           293.33, 183.60   369.1 to 394.0
+3          north  3       R0           438.91, 183.60   514.7 to 539.6
+4          south  0       MX           2.16, 6.48       78.0 to 102.8
+5          south  1       MX           147.74, 6.48     223.6 to 248.4
+6          south  2       MX           293.33, 6.48     369.1 to 394.0
+7          south  3       MX           438.91, 6.48     514.7 to 539.6
+=========  =====  ======  ===========  ===============  ======================
+
+The ports of partitions p and p + 4 share the range below their column.
 
 9 Power
 =======
