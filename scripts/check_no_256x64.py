@@ -2,6 +2,7 @@
 # -----------------------------------------------------------------------------
 # check_no_256x64.py    Refuse netlists and DEFs with a 256x64 macro
 # -----------------------------------------------------------------------------
+import bisect
 import gzip
 import re
 import sys
@@ -26,22 +27,29 @@ def read(path):
         return handle.read()
 
 
+def line_finder(text):
+    """Line number of an offset, from the offsets of every line break."""
+    breaks = [match.start() for match in re.finditer("\n", text)]
+    return lambda offset: bisect.bisect_left(breaks, offset) + 1
+
+
 def masters_of_verilog(text):
     """(line, master, instance) of every instance and (line, name, None) of every module."""
     code = VERILOG_COMMENT.sub(lambda match: "\n" * match[0].count("\n"), text)
-    found = [(code.count("\n", 0, match.start()) + 1, match[1], None) for match in VERILOG_MODULE.finditer(code)]
+    line_of = line_finder(code)
+    found = [(line_of(match.start()), match[1], None) for match in VERILOG_MODULE.finditer(code)]
     for match in VERILOG_INSTANCE.finditer(code):
         if match[1] not in VERILOG_KEYWORDS:
-            found.append((code.count("\n", 0, match.start(1)) + 1, match[1], match[2]))
+            found.append((line_of(match.start(1)), match[1], match[2]))
     return found
 
 
 def masters_of_def(text):
     found = []
+    line_of = line_finder(text)
     for section in DEF_COMPONENTS.finditer(text):
         for match in DEF_COMPONENT.finditer(section[0]):
-            line = text.count("\n", 0, section.start() + match.start(2)) + 1
-            found.append((line, match[2], match[1]))
+            found.append((line_of(section.start() + match.start(2)), match[2], match[1]))
     return found
 
 
