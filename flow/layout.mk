@@ -111,14 +111,19 @@ $(PART_ABSTRACT): $(PART_DIR)/5_placed.odb flow/abstract.tcl
 .PHONY: floorplan-part place-part floorplan-top place-top check-floorplan
 .PHONY: global-place-part global-place-top pictures
 
-# Small placement pictures of both levels for the run records
+# Small placement and routing pictures of both levels for the run records
 RUN_IMAGES := runs/images
-pictures: $(PART_DIR)/5_placed.odb $(TOP_DIR)/5_placed.odb flow/picture.tcl
+pictures: $(PART_DIR)/5_placed.odb $(TOP_DIR)/5_placed.odb $(PART_DIR)/final.odb $(TOP_DIR)/final.odb \
+  flow/picture.tcl flow/views_picture.tcl
 	mkdir -p $(RUN_IMAGES)
 	$(PART_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_part_placed.png \
 	  LAYOUT_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/pictures.log 2>&1
 	$(TOP_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_top_placed.png \
 	  LAYOUT_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
+	$(PART_ROUTE_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/final.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_part_routed.png \
+	  LAYOUT_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/views_picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
+	$(TOP_ROUTE_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/final.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_top_routed.png \
+	  LAYOUT_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/views_picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
 
 # Global placement with its checks: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supply pins

@@ -9,7 +9,11 @@ foreach lef [concat $::env(LAYOUT_CELL_LEFS) $::env(LAYOUT_MACRO_LEFS)] {
 read_def $::env(LAYOUT_PICTURE_DEF)
 
 # Cells, macros and signal wires, without the supply grid or fill
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+  set width $::env(LAYOUT_PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option [list "Instances/Physical/Fill cell" false] \
