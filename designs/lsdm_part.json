@@ -44,7 +44,10 @@
       "+test=stalls +seed=3",
       "+test=modeswitch +seed=4",
       "+test=resets +seed=5",
-      "+test=resets +seed=6 +rounds=3"
+      "+test=resets +seed=6 +rounds=3",
+      "+test=registers +seed=11",
+      "+test=backpressure +seed=12",
+      "+test=reset_window +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

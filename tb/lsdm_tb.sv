@@ -29,6 +29,10 @@ module lsdm_tb;
   // falling edges after the pin falls. The design takes five.
   localparam int  RESET_LAG      = 8;
 
+  // The specification's own bound for the same window, in dsp_clk cycles
+  // from the fall of dsp_rst_n. Only the reset_window run applies it.
+  localparam real SPEC_RESET_CYCLES = 4.0;
+
   // reg_ack must be low from this long after either reset pin falls, which
   // is the shortest reset, until the first reg_clk cycle after it ends.
   localparam real ACK_CLEAR_NS   = 32.0;
@@ -440,15 +444,37 @@ module lsdm_tb;
     host_busy = 0;
   endtask
 
+  // Every transfer runs in the one process below and not in its caller.
+  // The simulator copies a task's body into each call, and the handshake
+  // in every call made the bench slow to compile.
+  bit          host_job = 1'b0;
+  bit          host_job_write;
+  logic [15:0] host_job_address;
+  logic [31:0] host_job_data;
+  logic [31:0] host_job_result;
+
+  initial begin
+    bit cut;
+    forever begin
+      wait (host_job);
+      forever begin
+        host_start(host_job_write, host_job_address, host_job_data);
+        host_finish(host_job_result, cut);
+        if (!cut) break;
+      end
+      host_job = 1'b0;
+    end
+  end
+
   // Starts at once, for the access in the first cycle after a reset
   task automatic reg_transfer_now(input bit write, input logic [15:0] address, input logic [31:0] data,
                                   output logic [31:0] read_data);
-    bit cut;
-    forever begin
-      host_start(write, address, data);
-      host_finish(read_data, cut);
-      if (!cut) break;
-    end
+    host_job_write = write;
+    host_job_address = address;
+    host_job_data = data;
+    host_job = 1'b1;
+    wait (!host_job);
+    read_data = host_job_result;
   endtask
 
   task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -667,6 +693,9 @@ module lsdm_tb;
   int          dsp_reset_last;
   int          dsp_reset_after;
   bit          port_quiet;
+  bit          gapless;
+  bit          window_check;
+  bit          window_reported;
 
   function automatic bit next_feed();
     if (feed_style == FEED_FULL) return 1;
@@ -729,6 +758,12 @@ module lsdm_tb;
       if (fec_ready) fail("fec_ready is high during a dsp_clk reset");
       if (map_valid) fail("map_valid is high during a dsp_clk reset");
     end
+    if (window_check && !window_reported && !dsp_rst_n
+        && $realtime - dsp_fall_time >= SPEC_RESET_CYCLES * dsp_period_ns && (fec_ready || map_valid)) begin
+      window_reported = 1;
+      fail($sformatf("fec_ready %0d, map_valid %0d at %0.2f dsp_clk cycles after dsp_rst_n fell, expected both low from %0.0f cycles",
+                     fec_ready, map_valid, ($realtime - dsp_fall_time) / dsp_period_ns, SPEC_RESET_CYCLES));
+    end
 
     // A stalled beat stays, unless a reset clears it
     if (dsp_armed && map_valid_seen && !map_ready && dsp_reset_low == 0 && (dsp_reset_after == 0 || dsp_reset_after > 2)) begin
@@ -748,6 +783,11 @@ module lsdm_tb;
     end
     map_valid_seen = map_valid;
     map_data_seen = map_data;
+
+    // With every beat ready, map_ready high leaves no idle cycle
+    if (gapless && map_ready && beat_index < expect_count && !map_valid) begin
+      fail($sformatf("idle cycle with map_ready high before beat %0d of %0d, every group complete", beat_index, expect_count));
+    end
 
     // Progress
     if (progress_check && case_active && beat_index < expect_count && map_ready) begin
@@ -1077,7 +1117,6 @@ module lsdm_tb;
   // ones. After it, the tables are kept and CTRL alone is written again.
   task automatic dsp_reset_pass(input int kind);
     int          cut_at;
-    logic [31:0] data;
     real         length;
     cut_at = random_range(200, expect_count / 2);
     feed_percent = 85;
@@ -1097,6 +1136,13 @@ module lsdm_tb;
     stream_limit = 0;
     stream_flush = 1;
     wait (!pulse_pending);
+    after_dsp_reset();
+  endtask
+
+  // Registers in the first cycles after a dsp_clk reset, then CTRL alone
+  // written again
+  task automatic after_dsp_reset();
+    logic [31:0] data;
     reg_transfer_now(0, ADDR_CTRL, '0, data);
     if (data !== 0) fail($sformatf("CTRL in the first cycle after a dsp_clk reset: %h", data));
     expect_read(ADDR_FLAGS, 0, "FLAGS after a dsp_clk reset");
@@ -1400,6 +1446,379 @@ module lsdm_tb;
     ctrl_shadow = 32'h4;
   endtask
 
+  // A valid entry of random counts and R0
+  function automatic logic [31:0] random_low();
+    int n0;
+    int n1;
+    int n2;
+    n0 = random_range(0, 256);
+    n1 = random_range(0, 256 - n0);
+    n2 = random_range(0, 256 - n0 - n1);
+    return row_low(n0, n1, n2);
+  endfunction
+
+  function automatic logic [31:0] random_high();
+    return row_high(random_range(0, 511), random_range(1 << 19, (1 << 20) - 1));
+  endfunction
+
+  function automatic int random_row(input int mode);
+    return 64 * mode + random_range(0, 63);
+  endfunction
+
+  // CTRL in all eight values and READ_PART in every partition, each read
+  // back with the other left alone
+  task automatic control_registers();
+    logic [31:0] part;
+    for (int value = 0; value < 8; value++) begin
+      reg_write_word(ADDR_CTRL, 32'(value));
+      expect_read(ADDR_CTRL, 32'(value), "CTRL");
+      expect_read(ADDR_STATUS, 0, "STATUS with no input");
+    end
+    for (int i = 0; i < PARTITIONS; i++) begin
+      part = 32'((3 * i + 5) % PARTITIONS);
+      reg_write_word(ADDR_READ_PART, part);
+      expect_read(ADDR_READ_PART, part, "READ_PART");
+      expect_read(ADDR_CTRL, 32'h7, "CTRL after a READ_PART write");
+    end
+    reg_write_word(ADDR_CTRL, 0);
+    expect_read(ADDR_READ_PART, part, "READ_PART after a CTRL write");
+    expect_flags(0, "control register writes");
+  endtask
+
+  // One row of each mode, rows 0 and 255 and intervals 0, 255 and one
+  // between, read back with their parity bits
+  task automatic table_words();
+    int step;
+    reg_write_word(ADDR_CTRL, 0);
+    for (int mode = 0; mode < 4; mode++) begin
+      row_write_expect(random_row(mode), random_low(), random_high(), 0, $sformatf("a row of mode %0d", mode));
+    end
+    row_write_expect(0, random_low(), random_high(), 0, "row 0");
+    row_write_expect(255, random_low(), random_high(), 0, "row 255");
+    step = random_range(1, 254);
+    interval_write_expect(0, random_word() & INTERVAL_MASK, 0, "interval 0");
+    interval_write_expect(255, random_word() & INTERVAL_MASK, 0, "interval 255");
+    interval_write_expect(step, random_word() & INTERVAL_MASK, 0, "an interval between");
+    interval_write_expect(1, random_word() & INTERVAL_MASK, 0, "interval 1");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      check_row(p, 255, "row 255 in every partition");
+      check_interval(p, 0, "interval 0 in every partition");
+    end
+  endtask
+
+  // One staging register serves every row: a commit takes the low word last
+  // written to any COMP_LOW address, and keeps it staged
+  task automatic staging_rules();
+    int          row_a;
+    int          row_b;
+    int          row_c;
+    logic [31:0] staged;
+    logic [31:0] high;
+    reg_write_word(ADDR_CTRL, 0);
+    row_a = random_range(1, 126);
+    row_b = row_a + 128;
+    row_c = row_a + 64;
+    row_write_expect(row_a, random_low(), random_high(), 0, "row A");
+    row_write_expect(row_b, random_low(), random_high(), 0, "row B");
+    row_write_expect(row_c, random_low(), random_high(), 0, "row C");
+
+    // Low word at row A, high word at row B
+    staged = random_low();
+    high = random_high();
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row_a), junk_parity(staged));
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row_b + 1), junk_parity(high));
+    expect_flags(0, "a commit of row B after a low word at row A");
+    low_shadow[row_b] = staged & COMP_LOW_MASK;
+    high_shadow[row_b] = high & COMP_HIGH_MASK;
+    check_row(random_range(0, PARTITIONS - 1), row_a, "row A after a low word at its address");
+    check_row(random_range(0, PARTITIONS - 1), row_b, "row B committed with the low word staged at row A");
+
+    // A second commit with no new low word
+    high = random_high();
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row_a + 1), junk_parity(high));
+    expect_flags(0, "a second commit of the staged low word");
+    low_shadow[row_a] = staged & COMP_LOW_MASK;
+    high_shadow[row_a] = high & COMP_HIGH_MASK;
+    check_row(random_range(0, PARTITIONS - 1), row_a, "row A committed with the same staged low word");
+
+    // Other registers and tables between the two words
+    staged = random_low();
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row_c), junk_parity(staged));
+    reg_write_word(ADDR_READ_PART, 32'(random_range(0, PARTITIONS - 1)));
+    reg_write_word(ADDR_CTRL, 32'h4);
+    interval_write_expect(1, random_word() & INTERVAL_MASK, 0, "an interval write between the words of a row");
+    check_row(random_range(0, PARTITIONS - 1), row_b, "a table read between the words of a row");
+    reg_write_word(16'h0005, random_word());
+    expect_flags(UNMAPPED, "an unmapped write between the words of a row");
+    clear_flags(UNMAPPED);
+    high = random_high();
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row_c + 1), junk_parity(high));
+    expect_flags(0, "a commit after other accesses");
+    low_shadow[row_c] = staged & COMP_LOW_MASK;
+    high_shadow[row_c] = high & COMP_HIGH_MASK;
+    check_row(random_range(0, PARTITIONS - 1), row_c, "row C committed after other accesses");
+    reg_write_word(ADDR_CTRL, 0);
+  endtask
+
+  // Counts and R0 at the edges of a valid entry. The count sums past 511
+  // would pass a sum held in fewer than 11 bits.
+  task automatic validity_bounds();
+    int          row;
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write_word(ADDR_CTRL, 0);
+    row = random_range(0, 255);
+    row_write_expect(row, row_low(0, 256, 0), row_high(1, 1 << 19), 0, "n1 of 256");
+    row_write_expect(row, row_low(0, 0, 256), row_high(511, (1 << 20) - 1), 0, "n2 of 256");
+    row_write_expect(row, row_low(85, 85, 86), random_high(), 0, "counts of sum 256");
+    row_write_expect(row, row_low(0, 0, 257), random_high(), INVALID, "n2 of 257");
+    row_write_expect(row, row_low(256, 256, 0), random_high(), INVALID, "counts of sum 512");
+    row_write_expect(row, row_low(200, 200, 136), random_high(), INVALID, "counts of sum 536");
+    row_write_expect(row, row_low(511, 511, 2), random_high(), INVALID, "counts of sum 1024");
+    row_write_expect(row, row_low(511, 511, 511), random_high(), INVALID, "counts of sum 1533");
+    row_write_expect(row, random_low(), row_high(5, 0), INVALID, "R0 of zero");
+    row_write_expect(row, random_low(), row_high(5, (1 << 19) - 1), INVALID, "R0 of 2^19 - 1");
+    row_write_expect(row, row_low(300, 0, 0), row_high(5, 0), INVALID, "both faults");
+
+    // The commit judges the low word staged last
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row), row_low(257, 0, 0));
+    row_write_expect(row, random_low(), random_high(), 0, "a valid low word staged over an invalid one");
+    low = random_low();
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row), junk_parity(low));
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row + 1), row_high(3, (1 << 19) - 1));
+    expect_flags(INVALID, "a commit with R0 below 2^19");
+    clear_flags(INVALID);
+    check_row(random_range(0, PARTITIONS - 1), row, "a row after a refused commit");
+    high = random_high();
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row + 1), junk_parity(high));
+    expect_flags(0, "a commit of the same staged low word with a valid R0");
+    low_shadow[row] = low & COMP_LOW_MASK;
+    high_shadow[row] = high & COMP_HIGH_MASK;
+    check_row(random_range(0, PARTITIONS - 1), row, "a row committed after a refused commit");
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row), row_low(0, 300, 0));
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row + 1), random_high());
+    expect_flags(INVALID, "an invalid staged low word");
+    reg_write_word(ADDR_COMP_BASE + 16'(2 * row + 1), random_high());
+    expect_flags(INVALID, "a second commit of an invalid staged low word");
+    clear_flags(INVALID);
+    check_row(random_range(0, PARTITIONS - 1), row, "a row after two refused commits");
+  endtask
+
+  // For each mode enabled in turn: its rows and the interval table are
+  // refused, the rows of the other modes are not, and clearing enable lifts
+  // the refusals
+  task automatic refusals_by_mode();
+    int          rows [4];
+    int          other;
+    int          step;
+    logic [31:0] ctrl;
+    reg_write_word(ADDR_CTRL, 0);
+    for (int mode = 0; mode < 4; mode++) begin
+      rows[mode] = random_row(mode);
+      row_write_expect(rows[mode], random_low(), random_high(), 0, $sformatf("a row of mode %0d", mode));
+    end
+    step = random_range(0, 255);
+    interval_write_expect(step, random_word() & INTERVAL_MASK, 0, "an interval entry before the refusals");
+    for (int mode = 0; mode < 4; mode++) begin
+      ctrl = 32'h1 | (32'(mode) << 1);
+      reg_write_word(ADDR_CTRL, ctrl);
+      row_write_expect(rows[mode], random_low(), random_high(), IN_USE, $sformatf("a row of enabled mode %0d", mode));
+      row_write_expect(rows[mode], row_low(257, 0, 0), random_high(), IN_USE | INVALID, $sformatf("an invalid row of enabled mode %0d", mode));
+      other = (mode + random_range(1, 3)) % 4;
+      row_write_expect(rows[other], random_low(), random_high(), 0, $sformatf("a row of mode %0d with mode %0d enabled", other, mode));
+      interval_write_expect(step, random_word() & INTERVAL_MASK, IN_USE, $sformatf("an interval write with mode %0d enabled", mode));
+      expect_status(0, 32'hFFFF_FFFF, $sformatf("with mode %0d enabled and no input", mode));
+      reg_write_word(ADDR_CTRL, ctrl & 32'h6);
+      row_write_expect(rows[mode], random_low(), random_high(), 0, $sformatf("a row of mode %0d once disabled", mode));
+      interval_write_expect(step, random_word() & INTERVAL_MASK, 0, $sformatf("an interval write with mode %0d disabled", mode));
+    end
+    reg_write_word(ADDR_CTRL, 0);
+  endtask
+
+  // Sticky flags, each cleared alone by a one in its own bit
+  task automatic flag_clears();
+    int row;
+    row = random_row(0);
+    reg_write_word(ADDR_CTRL, 32'h1);
+    write_row(row, row_low(257, 0, 0), random_high());
+    reg_write_word(16'h0006, random_word());
+    expect_flags(IN_USE | INVALID | UNMAPPED, "three refusals");
+    clear_flags(32'h0000_000C);
+    expect_flags(IN_USE | INVALID | UNMAPPED, "a clear of the parity flags alone");
+    reg_write_word(16'h0007, random_word());
+    expect_flags(IN_USE | INVALID | UNMAPPED, "a second unmapped write");
+    clear_flags(UNMAPPED);
+    expect_flags(IN_USE | INVALID, "a clear of unmapped");
+    clear_flags(INVALID);
+    expect_flags(IN_USE, "a clear of refused_invalid");
+    clear_flags(IN_USE | UNMAPPED);
+    expect_flags(0, "a clear of refused_in_use");
+    reg_write_word(ADDR_CTRL, 0);
+    if (row_known[row]) check_row(random_range(0, PARTITIONS - 1), row, "a row after refusals");
+  endtask
+
+  // Unmapped addresses one address bit away from a mapped word. Each write
+  // sets unmapped alone, each read returns zero, and no register or table
+  // word changes.
+  task automatic decode_aliases();
+    logic [15:0] aliases [20];
+    logic [31:0] part;
+    aliases = '{16'h0006, 16'h0008, 16'h0010, 16'h0083, 16'h0400, 16'h0803, 16'h4000, 16'h8003,
+                16'h1201, 16'h1401, 16'h1801, 16'h3001, 16'h5001, 16'h9001, 16'h2101, 16'h2201,
+                16'h2401, 16'h2801, 16'h6001, 16'hA001};
+    part = 32'(random_range(1, PARTITIONS - 1));
+    reg_write_word(ADDR_CTRL, 32'h4);
+    reg_write_word(ADDR_READ_PART, part);
+    reg_write_word(ADDR_COMP_BASE, junk_parity(random_low()));
+    foreach (aliases[i]) begin
+      reg_write_word(aliases[i], random_high());
+      expect_flags(UNMAPPED, $sformatf("a write to %h", aliases[i]));
+      clear_flags(UNMAPPED);
+    end
+    foreach (aliases[i]) begin
+      expect_read(aliases[i], 0, "an unmapped read");
+    end
+    expect_read(ADDR_CTRL, 32'h4, "CTRL after unmapped writes");
+    expect_read(ADDR_READ_PART, part, "READ_PART after unmapped writes");
+    check_row(random_range(0, PARTITIONS - 1), 0, "row 0 after unmapped writes");
+    check_interval(random_range(0, PARTITIONS - 1), 1, "interval 1 after unmapped writes");
+    expect_flags(0, "the unmapped accesses");
+    reg_write_word(ADDR_CTRL, 0);
+  endtask
+
+  // A reset of one kind in one phase of an interval write or a table read.
+  // The access, repeated or carried out after the reset, writes the entry in
+  // every partition, and a read returns the stored word.
+  task automatic reset_in_table_access(input int kind, input int phase, input bit write);
+    int          row;
+    int          step;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] sent;
+    logic [31:0] data;
+    bit          cut;
+    bit          on_dsp;
+    bit          on_reg;
+    real         length;
+    on_dsp = (kind & RESET_DSP) != 0;
+    on_reg = (kind & RESET_REG) != 0;
+    length = (phase > 3) ? random_real(MIN_RESET_NS, MIN_RESET_NS + 24.0) : MIN_RESET_NS;
+    row = random_chance(50) ? 0 : 255;
+    step = random_range(0, 255);
+    value = random_word() & INTERVAL_MASK;
+    sent = junk_parity(value);
+    address = write ? ADDR_INTV_BASE + 16'(step) : ADDR_COMP_BASE + 16'(2 * row + 1);
+    @(negedge reg_clk);
+    host_start(write, address, write ? sent : 32'h0);
+    pulse_pending = 1;
+    fork
+      begin
+        case (phase)
+          0: #(random_real(0.2, 3.0));
+          1: begin
+            @(posedge reg_clk);
+            #(random_real(0.5, 7.5));
+          end
+          2: begin
+            wait (reg_ack);
+            #(random_real(0.2, 3.0));
+          end
+          3: begin
+            wait (reg_ack);
+            wait (!reg_req);
+            #(random_real(0.5, 12.0));
+          end
+          default: #(random_real(0.0, 80.0));
+        endcase
+        reset_pulse(on_dsp, on_reg, length);
+      end
+    join_none
+    forever begin
+      host_finish(data, cut);
+      if (!cut) break;
+      host_start(write, address, write ? sent : 32'h0);
+    end
+    wait (!pulse_pending);
+    wait_dsp(2);
+    if (!write && data !== with_parity(high_shadow[row])) begin
+      fail($sformatf("row %0d high word read with reset kind %0d in phase %0d: %h, expected %h",
+                     row, kind, phase, data, with_parity(high_shadow[row])));
+    end
+    expect_flags(0, $sformatf("a table access with reset kind %0d in phase %0d", kind, phase));
+    if (write) begin
+      interval_shadow[step] = value;
+      interval_known[step] = 1;
+      check_interval(random_range(0, PARTITIONS - 1), step, $sformatf("interval write with reset kind %0d in phase %0d", kind, phase));
+      check_interval(random_range(0, PARTITIONS - 1), step, $sformatf("interval write with reset kind %0d in phase %0d", kind, phase));
+    end
+    ctrl_shadow = 0;
+  endtask
+
+  // A dsp_clk reset with the first word of the case already on fec_data.
+  // The word is held through the reset and may only be taken once fec_ready
+  // rises, so the case must come out whole from block 0.
+  task automatic word_across_reset();
+    real length;
+    length = random_real(MIN_RESET_NS, MIN_RESET_NS + 8.0);
+    pulse_pending = 1;
+    fork
+      reset_pulse(1, 0, length);
+    join_none
+    wait_dsp(RESET_LAG + 1);
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+    wait (!pulse_pending);
+    after_dsp_reset();
+    finish_case();
+    expect_flags(0, "the traffic after a reset with a word on offer");
+  endtask
+
+  // Output held until every group of the case is complete, then released
+  // with map_ready high: the beats must follow with no idle cycle
+  task automatic held_output_release();
+    begin_case(stream_count, FEED_FULL, READY_LOW);
+    wait_words(stream_count);
+    wait_dsp(3000);
+    expect_status(STATUS_BUSY, 32'hFFFF_FFFF, "with every group held");
+    expect_flags(0, "the held output");
+    gapless = 1;
+    ready_style = READY_HIGH;
+    wait_beats(expect_count);
+    gapless = 0;
+    finish_case();
+    expect_flags(0, "the released output");
+  endtask
+
+  // A dsp_clk reset while every partition holds data under an output stall,
+  // then the case again from block 0 with random gaps
+  task automatic stalled_reset();
+    real length;
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+    wait_beats(random_range(100, 700));
+    ready_style = READY_LOW;
+    wait_words(stream_count);
+    wait_dsp(random_range(500, 3000));
+    expect_status(STATUS_BUSY, 32'hFFFF_FFFF, "under the output stall before the reset");
+    length = random_real(MIN_RESET_NS, MIN_RESET_NS + 16.0);
+    #(random_real(0.0, 2.0));
+    pulse_pending = 1;
+    fork
+      reset_pulse(1, 0, length);
+    join_none
+    wait_dsp(RESET_LAG + 1);
+    $display("reset of %0.3f ns under an output stall after %0d beats", length, beat_index);
+    case_active = 0;
+    progress_check = 0;
+    stream_limit = 0;
+    stream_flush = 1;
+    wait (!pulse_pending);
+    after_dsp_reset();
+    feed_percent = 90;
+    ready_percent = 70;
+    begin_case(stream_count, FEED_RANDOM, READY_RANDOM);
+    finish_case();
+    expect_flags(0, "the traffic after a reset under an output stall");
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1483,6 +1902,80 @@ module lsdm_tb;
     check_register_map();
   endtask
 
+  // Every register and table word with no traffic: values, staging,
+  // validity, refusals in each mode, flag clears, address decode, and
+  // resets cutting table accesses
+  task automatic test_registers();
+    start_run(MIN_RESET_NS);
+    check_register_map();
+    control_registers();
+    table_words();
+    staging_rules();
+    validity_bounds();
+    refusals_by_mode();
+    flag_clears();
+    decode_aliases();
+    for (int kind = RESET_DSP; kind <= RESET_BOTH; kind++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        reset_in_table_access(kind, phase, 1);
+        reset_in_table_access(kind, phase, 0);
+      end
+    end
+    check_register_map();
+  endtask
+
+  // Input held through a dsp_clk reset, output held until every group is
+  // complete, and a dsp_clk reset under a full output stall
+  task automatic test_backpressure();
+    start_run(40.0);
+    load_case("basic");
+    apply_setup();
+    word_across_reset();
+    held_output_release();
+    stalled_reset();
+  endtask
+
+  // dsp_clk resets at eight phases of the clock period, each with a beat on
+  // offer and the input idle, against the port window of the specification,
+  // section 7.2. The case then runs whole.
+  task automatic test_reset_window();
+    int limit;
+    int waited;
+    start_run(40.0);
+    load_case("basic");
+    apply_setup();
+    limit = hold_word(ROUND_BLOCKS);
+    window_check = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      begin_case(limit, FEED_FULL, READY_LOW);
+      wait_words(limit);
+      waited = 0;
+      while (!(map_valid && fec_ready)) begin
+        @(negedge dsp_clk);
+        waited = waited + 1;
+        if (waited > PROGRESS_LIMIT) fatal("no beat on offer with the input idle");
+      end
+      @(posedge dsp_clk);
+      #((real'(phase) + 0.5) * dsp_period_ns / 8.0);
+      window_reported = 0;
+      pulse_pending = 1;
+      fork
+        reset_pulse(1, 0, MIN_RESET_NS);
+      join_none
+      wait_dsp(RESET_LAG + 1);
+      case_active = 0;
+      progress_check = 0;
+      stream_limit = 0;
+      stream_flush = 1;
+      wait (!pulse_pending);
+      after_dsp_reset();
+    end
+    window_check = 0;
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+    finish_case();
+    expect_flags(0, "the traffic after the resets");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1543,6 +2036,9 @@ module lsdm_tb;
     dsp_reset_last = 0;
     dsp_reset_after = 0;
     port_quiet = 0;
+    gapless = 0;
+    window_check = 0;
+    window_reported = 0;
     reg_armed = 0;
     req_at_edge = 0;
     ack_seen = 0;
@@ -1578,11 +2074,14 @@ module lsdm_tb;
     watchdog_on = 1;
 
     case (test_name)
-      "basic":      test_basic();
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "modeswitch": test_modeswitch();
-      "resets":     test_resets();
+      "basic":        test_basic();
+      "workload":     test_workload();
+      "stalls":       test_stalls();
+      "modeswitch":   test_modeswitch();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "backpressure": test_backpressure();
+      "reset_window": test_reset_window();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -16,8 +16,10 @@ for argument in "$@"; do
 done
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
 cd "$root" || exit 1
+
+# BENCH_BUILD moves the build and logs out of the shared folder
+build=${BENCH_BUILD:-$root/build/tb}
 
 # Runs, one plusargs line each
 runs=(
@@ -28,6 +30,9 @@ runs=(
   "+test=modeswitch +seed=4"
   "+test=resets +seed=5"
   "+test=resets +seed=6 +rounds=3"
+  "+test=registers +seed=11"
+  "+test=backpressure +seed=12"
+  "+test=reset_window +seed=13"
 )
 
 # Sources
@@ -48,7 +53,7 @@ sources+=(tb/lsdm_tb.sv)
 mkdir -p "$build/logs"
 if [ $build_first -eq 1 ]; then
   echo "building the bench in $build"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
+  if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps \
        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
        --x-initial unique --x-assign unique \
        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
