@@ -43,11 +43,14 @@ module lsdm_reset (
   // The top logic and the partition pins take the reset at the same depth.
   // The partitions register it once more, so they leave reset one cycle
   // after the splitter, which needs at least six cycles to send a word.
+  // The splitter and the assembler also take the synchronizer's output, so
+  // that fec_ready and map_valid fall within four cycles of the pin. They
+  // still leave reset with the rest of the top.
   always_ff @(posedge dsp_clk) begin
-    splitter_reset  <= dsp_reset_root;
+    splitter_reset  <= dsp_reset_root || !dsp_rst_n_sync;
     control_reset   <= dsp_reset_root;
     spine_reset     <= dsp_reset_root;
-    assembler_reset <= dsp_reset_root;
+    assembler_reset <= dsp_reset_root || !dsp_rst_n_sync;
     north_rst_n     <= !dsp_reset_root;
     south_rst_n     <= !dsp_reset_root;
   end
