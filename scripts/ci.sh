@@ -7,7 +7,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 passed=0
