@@ -267,17 +267,20 @@ early-top: $(TOP_NETLIST)
 	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/lsdm_top.early
 
 # The whole sign-off of each level, the partition first. The layout make file
-# gives the rules for the final database, GDS and views of each level.
+# gives the rules for the final database, GDS and views of each level. The
+# command's job count leaves the layout's thread count, and so its results,
+# unchanged.
+SIGNOFF_JOBS ?= $(TOOL_THREADS)
 PART_FINAL ?= $(PART_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/lsdm_part.lef
 TOP_FINAL  ?= $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
   $(foreach corner,slow typical fast,$(PART_DIR)/lsdm_part.$(corner).lib)
 
 signoff-part: $(PART_NETLIST) $(PART_FINAL)
-	signoff run signoff/lsdm_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	signoff run signoff/lsdm_part.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/lsdm_part
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
-	signoff run signoff/lsdm_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	signoff run signoff/lsdm_top.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/lsdm_top
 
 # =============================================================================
@@ -314,9 +317,12 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
   reset-x-final flat-timing latency ir-split
 
+# The own checks share no output, so OWN_JOBS of them may run at once.
+OWN_JOBS ?= 1
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
 	exit $$status
