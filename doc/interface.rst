@@ -198,7 +198,7 @@ Port                 Dir   Width  Function
 ``blk_word_credit``  out   1      pulse, one input-buffer word freed
 ``blk_slot_credit``  out   1      pulse, a group started and freed all pending slots
 ``blk_lookup``       out   1      pulse, an entry was loaded into a pending slot
-``blk_lookup_mode``  out   2      mode of that lookup
+``blk_lookup_mode``  out   2      mode of the last lookup, held until the next pulse
 ``amp_valid``        out   1      an output word
 ``amp_data``         out   64     32 amplitudes
 ``amp_credit``       in    1      pulse, one output word may be sent

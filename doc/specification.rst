@@ -195,6 +195,12 @@ A partition starts a group when all four conditions hold:
 * every context has all payload words of its block in its bit store;
 * the reorder bank that the group will write holds no unread word.
 
+The conditions are judged only in every fourth cycle of the partition,
+counted from the first cycle after its own reset ends (its cycles 4m + 1),
+and the group starts in the first such cycle in which all four hold. Its
+first step follows three cycles later. The step schedule is therefore in a
+fixed phase with the end of the reset.
+
 Waiting for the whole payload keeps a lane from shifting in stale bits when
 the input pauses. Waiting for the bank keeps output back-pressure from
 overwriting a group that has not been read. At full rate all four conditions
@@ -308,7 +314,9 @@ their contents, so the host must set ``CTRL`` again but need not reload the
 tables. From four ``dsp_clk`` cycles after it is asserted until it ends,
 ``fec_ready`` and ``map_valid`` are low, and ``reg_ack`` is low from four
 ``reg_clk`` cycles after it is asserted. The delays are those of the reset
-synchronizers. A register request that is held when it ends is carried
+synchronizers. When ``dsp_rst_n`` rises, the top's own logic leaves the reset
+in the fourth ``dsp_clk`` cycle after the first rising edge that samples it
+high, and the partitions in the fifth. A register request that is held when it ends is carried
 out from its start.
 
 A ``reg_clk`` reset clears the register port. ``reg_ack`` is low while it

@@ -69,3 +69,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL ties the scan outputs low"
+
+# -----------------------------------------------------------------------------
+# Benches
+# -----------------------------------------------------------------------------
+
+# The top uses blk_lookup_mode only with the blk_lookup pulse, so only a bench
+# of the partition's own ports sees it hold between lookups.
+[[extra_bench]]
+top      = "lsdm_part_lookup_tb"
+files    = ["tb/lsdm_part_lookup_tb.sv"]
+plusargs = ["+test=lookup_mode"]

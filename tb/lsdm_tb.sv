@@ -33,6 +33,21 @@ module lsdm_tb;
   // from the fall of dsp_rst_n. Only the reset_window run applies it.
   localparam real SPEC_RESET_CYCLES = 4.0;
 
+  // Group grid. A partition leaves a dsp_clk reset on the fifth rising edge
+  // after the first one that samples dsp_rst_n high (two synchronizer
+  // stages, the reset root, the distribution register and the partition's
+  // input register), and its group schedule counts cycles in fours from
+  // there: a start is decided only in its cycles 4m + 1. The steps run from
+  // three cycles later for 1,024 cycles, the swap is C + 1 cycles after them,
+  // and the first beat is on map_data six cycles after the swap
+  // (specification, sections 4.2 and 5). So the first beat after every
+  // dsp_clk reset lies on a fixed phase of four, whatever the traffic. A
+  // schedule that runs one cycle out of phase with the reset moves it.
+  localparam int  PART_RESET_EDGES = 5;
+  localparam int  START_PHASE      = 1;
+  localparam int  START_TO_BEAT    = 3 + CODEWORD_LENGTH * 4 + CONTEXTS + 1 + 6;
+  localparam int  FIRST_BEAT_PHASE = (PART_RESET_EDGES + START_PHASE + START_TO_BEAT) % 4;
+
   // reg_ack must be low from this long after either reset pin falls, which
   // is the shortest reset, until the first reg_clk cycle after it ends.
   localparam real ACK_CLEAR_NS   = 32.0;
@@ -696,6 +711,9 @@ module lsdm_tb;
   bit          gapless;
   bit          window_check;
   bit          window_reported;
+  int          release_edges;
+  bit          first_beat_due;
+  int          first_beats_checked = 0;
 
   function automatic bit next_feed();
     if (feed_style == FEED_FULL) return 1;
@@ -724,6 +742,14 @@ module lsdm_tb;
     end
     return 0;
   endfunction
+
+  // Rising edges that sampled dsp_rst_n high since it last rose. The bench
+  // keeps the pin's edges clear of the clock edges, so the design samples
+  // the same value.
+  always @(posedge dsp_clk) begin
+    if (!dsp_rst_n) release_edges = 0;
+    else release_edges = release_edges + 1;
+  end
 
   // Every output is sampled on the falling edge, between the rising edges
   // that change it, and every input is driven there.
@@ -783,6 +809,18 @@ module lsdm_tb;
     end
     map_valid_seen = map_valid;
     map_data_seen = map_data;
+
+    // First beat after a dsp_clk reset, on the group grid
+    if (!dsp_rst_n) begin
+      first_beat_due = 1;
+    end else if (dsp_armed && first_beat_due && map_valid) begin
+      first_beat_due = 0;
+      first_beats_checked = first_beats_checked + 1;
+      if (release_edges % 4 != FIRST_BEAT_PHASE) begin
+        fail($sformatf("first beat after a dsp_clk reset on rising edge %0d after dsp_rst_n rose, %0d modulo 4, expected %0d modulo 4: the group schedule is out of phase with the reset",
+                       release_edges, release_edges % 4, FIRST_BEAT_PHASE));
+      end
+    end
 
     // With every beat ready, map_ready high leaves no idle cycle
     if (gapless && map_ready && beat_index < expect_count && !map_valid) begin
@@ -965,6 +1003,7 @@ module lsdm_tb;
 
   task automatic end_run();
     $display("FIGURE cycles %0d", dsp_cycle);
+    $display("run %s: %0d first beats after a dsp_clk reset on the group grid", test_name, first_beats_checked);
     $display("run %s: %0d register transfers repeated after reg_clk resets, %0d resets", test_name, host_repeats, resets_applied);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
@@ -2039,6 +2078,8 @@ module lsdm_tb;
     gapless = 0;
     window_check = 0;
     window_reported = 0;
+    release_edges = 0;
+    first_beat_due = 0;
     reg_armed = 0;
     req_at_edge = 0;
     ack_seen = 0;
