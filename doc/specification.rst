@@ -441,10 +441,13 @@ The ports of partitions p and p + 4 share the range below their column.
 
 The partition grid uses M1 and M2 rails with M5 and M6 straps at a pitch of
 5.4 um, and the M5 straps drop vias onto the SRAMs' supply pins. The top joins
-the partitions' M6 pins from an M8 and M9 mesh (1.6 um straps at a pitch of
-21.6 um) through M7 straps on unreserved tracks. The static drop limit of 3%
-per rail is shared as 1% inside a partition and 2% in the top, because the
-drops of the two levels add. Each SRAM counts 1.5 mW.
+the partitions' M6 pins through M7 straps on unreserved tracks, one track wide
+at a pitch of 5.376 um, from M8 straps of 0.8 um at a pitch of 5.4 um and M9
+straps of 1.6 um at a pitch of 21.6 um. The M7 straps are the grid's highest
+resistance (12.5 ohm/um), so the M8 pitch keeps each of their spans short.
+The static drop limit of 3% per rail is shared as 1% inside a partition and
+2% in the top, because the drops of the two levels add. Each SRAM counts
+1.5 mW.
 
 10 Constraints
 ==============

@@ -69,7 +69,7 @@ set rail_width             0.018
 set strap_m5               {0.12 0.072 5.4 0.300} ;# width spacing pitch offset
 set strap_m6               {0.288 0.096 5.4 0.513}
 set strap_m7_pitch         28                ;# in reserved periods
-set strap_m8               {1.6 1.6 21.6 4.0}
+set strap_m8               {0.8 0.8 5.4 4.0}
 set strap_m9               {1.6 1.6 21.6 4.0}
 
 # =============================================================================
