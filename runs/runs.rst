@@ -10,8 +10,8 @@ Lumpsucker-DM runs
 ===========
 
 Each run that decided something is listed below with the stage that it
-reached. Slack is at SS with the committed constraints. A dash marks a figure
-that the stage does not give.
+reached. Setup slack is at SS and hold slack at FF, with the committed
+constraints. A dash marks a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,69 @@ that the stage does not give.
      - 0
      - 6,812
      - 28,708 synthesized
+   * - top_route
+     - 45551cb
+     - lsdm_top
+     - final (GDS)
+     - +100.3
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 3,199
+     - 18,702
+   * - top_route, ten words
+     - f20df5b
+     - lsdm_part
+     - final (GDS, views)
+     - +28.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,327
+     - 39,054
+   * - top_route, ten words
+     - f20df5b
+     - lsdm_top
+     - final (GDS)
+     - +38.5
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 3,148
+     - 18,093
+   * - signoff_runs, run 1
+     - 07a266b
+     - lsdm_part
+     - whole sign-off, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - 7,327
+     - 30,341 synthesized
+   * - signoff_runs, run 2
+     - 07a266b
+     - lsdm_top
+     - whole sign-off, ir failed (2.89%, 3.19%)
+     - +93.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 3,194
+     - 18,350
+   * - signoff_runs, run 3
+     - 1ea85ab
+     - lsdm_top
+     - whole sign-off, all passed, drc unfinished
+     - +71.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 3,197
+     - 18,922
