@@ -47,6 +47,15 @@ Reciprocal width              31 bits                scale 2^30
 SRAM macros                   40                     five per partition
 ============================  =====================  ==========================
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 07a266b. At that commit both levels reach 100%
+of lines and branches with the testbench of commit 352c2c3, every drawn
+mutant is caught, and both levels are routed to GDS. A later change to
+``rtl/`` needs a reason from a sign-off report, a review item or a failing
+test, which its commit message names.
+
 2 Data flow
 ===========
 
@@ -316,8 +325,8 @@ tables. From four ``dsp_clk`` cycles after it is asserted until it ends,
 ``reg_clk`` cycles after it is asserted. The delays are those of the reset
 synchronizers. When ``dsp_rst_n`` rises, the top's own logic leaves the reset
 in the fourth ``dsp_clk`` cycle after the first rising edge that samples it
-high, and the partitions in the fifth. A register request that is held when it ends is carried
-out from its start.
+high, and the partitions in the fifth. A register request that is held when
+it ends is carried out from its start.
 
 A ``reg_clk`` reset clears the register port. ``reg_ack`` is low while it
 lasts. A transfer that it cuts may or may not have taken effect, so the host
