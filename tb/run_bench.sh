@@ -18,7 +18,7 @@ done
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
-# BENCH_BUILD moves the build and logs out of the shared folder
+# BENCH_BUILD puts the build and its logs in a folder of their own
 build=${BENCH_BUILD:-$root/build/tb}
 
 # Runs, one plusargs line each
