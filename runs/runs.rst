@@ -173,10 +173,10 @@ constraints. A dash marks a figure that the stage does not give.
    * - signoff_runs, run 3
      - 1ea85ab
      - lsdm_top
-     - whole sign-off, all passed, drc unfinished
-     - +71.1
+     - whole sign-off, SIGNOFF PASS
+     - +69.6
      - 0
-     - +13.3
+     - +13.2
      - 0
      - 0
      - 3,197

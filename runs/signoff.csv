@@ -14,3 +14,20 @@ lsdm_part,setup_slack_ns,0.037914
 lsdm_part,synth_cells,30341
 lsdm_part,timed_endpoints,48384
 lsdm_part,wire_length_um,251188
+lsdm_top,amps_per_lane_cycle,8
+lsdm_top,bench_amps_per_cycle,24
+lsdm_top,bench_cycles,26437
+lsdm_top,bench_lanes,3
+lsdm_top,cell_area_um2,3196.84
+lsdm_top,core_area_um2,28351
+lsdm_top,die_area_um2,178846
+lsdm_top,excepted_endpoints,688
+lsdm_top,exceptions,14
+lsdm_top,hold_slack_ns,0.013174
+lsdm_top,max_delays_ns,0.941
+lsdm_top,period_ns,0.941
+lsdm_top,power_mw,243.421
+lsdm_top,setup_slack_ns,0.069556
+lsdm_top,synth_cells,10952
+lsdm_top,timed_endpoints,21786
+lsdm_top,wire_length_um,442270

@@ -19,7 +19,7 @@ Run    Level       Commit    Result
 =====  ==========  ========  ===============================================
 1      lsdm_part   07a266b   SIGNOFF PASS
 2      lsdm_top    07a266b   ir failed on both rails, run stopped
-3      lsdm_top    1ea85ab   all passed, drc unfinished (section 1)
+3      lsdm_top    1ea85ab   SIGNOFF PASS
 4      lsdm_part   352c2c3   4 of 4 checks passed
 =====  ==========  ========  ===============================================
 
@@ -59,11 +59,16 @@ Run 3 ended as follows.
    PASS  mutants      2 of 2 items passed, 4275 s
 
 Its drc check reads the merged GDS of the top and the eight partitions in
-372 windows, and at 13:15 it had finished 147 of them after 67 minutes. The
-run was still going when this record was committed, so run 3 has no verdict
-and no report file. The checks levels and record come after drc and had not
-run either, and the top's figures are not yet in ``runs/signoff.csv``. Every
-other check of the top passed, in both modes and at SS, TT and FF.
+372 windows and took most of the run. It ended as follows.
+
+::
+
+   PASS  drc          3 of 3 items passed, 7180 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lsdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 2 Figures
 =========
@@ -72,29 +77,30 @@ The main figures are listed below, with those of the first partition
 sign-off (run ``part_signoff``, nine-word bit store) for comparison. Setup
 slack is the worst over both modes at SS, and hold slack at FF.
 
-The table gives the figures of each run. Those of run 3 come from the
-check logs that it had written (the report file is written at the end of a
-run), and the slack of the top from the flow's final report.
+The table gives the figures of each run, from the report files of the
+runs.
 
 ============================  ===============  ===============  ===============
 Figure                        part_signoff     Run 1 and 4      Run 3 (top)
 ============================  ===============  ===============  ===============
-Setup slack                   +34.6 ps         +37.9 ps         +71.1 ps, flow
-Hold slack                    +7.9 ps          +9.9 ps          +13.3 ps, flow
-Clock skew                    17.4 ps          29.7 ps          \-
-Clock slew                    25.2 ps          25.4 ps          \-
+Setup slack                   +34.6 ps         +37.9 ps         +69.6 ps
+Hold slack                    +7.9 ps          +9.9 ps          +13.2 ps
+Clock skew                    17.4 ps          29.7 ps          32.5 ps
+Clock slew                    25.2 ps          25.4 ps          28.3 ps
 Power (workload, TT)          29.9 mW          30.0 mW          243 mW
 Static IR drop, VDD and VSS   0.48%            0.49%, 0.50%     1.75%, 1.67%
 Line and branch coverage      100%, 100%       100%, 100%       100%, 100%
 Mutants caught, all/control   29/30, 19/20     30/30, 20/20     30/30, 20/20
-Router and DRC violations     0, 0             0, 0             0, not finished
+Router and DRC violations     0, 0             0, 0             0, 0
 Synthesized cells             28,708           30,341           \-
 Placed cells                  \-               39,054           18,922
 ============================  ===============  ===============  ===============
 
 The worst setup path of the partition is inside a lane's interval
 recurrence (``stage2_sums`` to ``stage3_bound1``), and its worst hold path
-at FF is a scan input of a lane's reciprocal register (+9.9 ps). The top's power counts each partition at the 30.04 mW of run 1.
+at FF is a scan input of a lane's reciprocal register (+9.9 ps). The top's worst setup path runs from ``map_ready`` to the assembler's
+``available`` register (+69.6 ps). Its power counts each partition at the
+30.04 mW of run 1.
 
 3 Static drop of the top
 ========================
@@ -206,8 +212,7 @@ The checks that the command does not make ran on the databases of commit
 1ea85ab with ``make -k`` on the targets that ``make signoff`` runs after the
 command. Each refused its bad case first.
 
-The table gives each check's result. The ir-split check reads the report
-file of both levels' runs, and the top's was not written (section 1).
+The table gives each check's result.
 
 ==================  ========================================================
 Check               Result
@@ -221,7 +226,7 @@ scan-check-top      100 chains, 99,038 of 99,038 flops shift through
 reset-x-final       0 of 7 (partition) and 0 of 3 (top) control outputs X
 flat-timing         setup +27.9 ps (func, SS), hold +10.1 ps (func, FF)
 latency             4 cycles on 192 lookups, 6 cycles on 16 swaps
-ir-split            not run, for want of the top's report file
+ir-split            the two levels drop 0.496% and 1.749%, 2.245% of 3%; the bad case is refused
 ==================  ========================================================
 
 The flat timing links the top's netlist with its own extraction and each
@@ -231,9 +236,6 @@ partition's boundary have +87.7 ps of setup and +44.8 ps of hold.
 7 Not covered
 =============
 
-* The top's drc check had not finished, so neither level's whole run of
-  this build has a SIGNOFF PASS at the top, and the check ir-split has not
-  run. The top's figures are not recorded in ``runs/signoff.csv``.
 * ``make signoff`` was not run from a clean checkout. Its steps ran one at
   a time on the builds named above.
 * The IR figures of section 3 for the candidate grids come from the power
