@@ -37,6 +37,11 @@ TOP_SDC  := constraints/lsdm_top.func.sdc
 PART_NETLIST := $(PART_DIR)/synth.v
 TOP_NETLIST  := $(TOP_DIR)/synth.v
 
+# The top is synthesized and laid out against the partition's routed slow
+# view. CI places the top before the partition is routed, so it sets this
+# empty and leaves the partition untimed there.
+PART_VIEW_SLOW ?= $(PART_DIR)/lsdm_part.slow.lib
+
 CHECK_256X64 := python3 scripts/check_no_256x64.py
 SIGNOFF_SDC  := $(SIGNOFF_SDC_DIR)/sdc.tcl
 
@@ -63,9 +68,6 @@ FORCE:
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
-
-# Views of the placed partition, when the layout has made them
-PART_VIEW_SLOW ?= $(PART_DIR)/lsdm_part.slow.lib
 
 # Every DEF that a layout stage writes is checked for the withdrawn shape
 # before the stage's target counts as made.
@@ -98,11 +100,10 @@ $(PART_NETLIST): $(PART_DIR)/synth.stamp
 	$(CHECK_256X64) $@
 	cat $(PART_DIR)/synth.figures
 
-# The top is built with the partition as a black box, timed by the
-# partition's slow view where the layout has written one.
-TOP_BOX_LIBERTY = $(wildcard $(PART_VIEW_SLOW))
+# The top is built with the partition as a black box, timed by its slow view
+TOP_BOX_LIBERTY = $(PART_VIEW_SLOW)
 
-$(TOP_DIR)/synth.stamp: FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_BOX_LIBERTY) FORCE
 	$(call stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW) $(MACRO_LIBERTY) \
 	  $(TOP_BOX_LIBERTY), \
 	  $(call synthesize,lsdm_top,$(TOP_DIR),$(TOP_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY)) $(SYNTH_VERSION))

@@ -28,12 +28,11 @@ layout_env = LAYOUT_THREADS=$(TOOL_THREADS) \
 PART_LAYOUT_ENV = $(call layout_env,lsdm_part,$(PART_DIR),flow/partition_settings.tcl, \
   $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(LIBERTY_SLOW) $(MACRO_LIBERTY))
 
-# The top sees the partition through its abstract, and through its slow
-# timing view once one has been written.
+# The top sees the partition through its abstract and its slow timing view
 PART_ABSTRACT := $(PART_DIR)/lsdm_part.lef
 TOP_LAYOUT_ENV = $(call layout_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
   $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT), \
-  $(LIBERTY_SLOW) $(MACRO_LIBERTY) $(wildcard $(PART_VIEW_SLOW)))
+  $(LIBERTY_SLOW) $(MACRO_LIBERTY) $(PART_VIEW_SLOW))
 
 # $(call run_stage,ENV,SCRIPT,LOG)
 run_stage = mkdir -p $(dir $(3)) && \
@@ -98,7 +97,7 @@ $(eval $(call layout_stages,lsdm_part,$(PART_DIR),PART_LAYOUT_ENV,flow/partition
 
 $(eval $(call layout_stages,lsdm_top,$(TOP_DIR),TOP_LAYOUT_ENV,flow/top_floorplan.tcl, \
   flow/top_grid.tcl,flow/top_settings.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT) \
-  $(wildcard $(LAYOUT_HOOKS)/top_*.tcl)))
+  $(PART_VIEW_SLOW) $(wildcard $(LAYOUT_HOOKS)/top_*.tcl)))
 
 # Abstract of the placed partition, for floorplanning the top
 $(PART_ABSTRACT): $(PART_DIR)/5_placed.odb flow/abstract.tcl
@@ -190,7 +189,7 @@ TOP_ROUTE_ENV = $(call route_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
 # $(call route_stage,DIR,ENV,STAGE,PREVIOUS,SCRIPT,INPUTS)
 define route_stage
 
-$(1)/$(3).stamp: $(1)/$(4).odb FORCE
+$(1)/$(3).stamp: $(1)/$(4).odb $(6) FORCE
 	$$(call stamp,$$@,$$< $(5) $(6) $(ROUTE_COMMON),$$($(2)) $(ROUTER_VERSION))
 
 $(1)/$(3).odb: $(1)/$(3).stamp
@@ -222,7 +221,8 @@ $(eval $(call route_stages,$(PART_DIR),PART_ROUTE_ENV,PART_ECO_ENV, \
 $(eval $(call route_stages,$(TOP_DIR),TOP_ROUTE_ENV,TOP_ECO_ENV, \
   flow/top_settings.tcl flow/top_route_settings.tcl $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)))
 
-$(PART_DIR)/final.def $(TOP_DIR)/final.def $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef: ;
+$(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef: $(PART_DIR)/final.odb ;
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
 # =============================================================================
 # GDS, views and pictures

@@ -53,15 +53,17 @@ signoff_step top_function  signoff/lsdm_top.toml  --only "$FUNCTION_CHECKS"
 
 step fixed_latencies     make BUILD="$BUILD" latency
 
-# Partition through placement, with its checks
-step synthesis           make BUILD="$BUILD" synth-part synth-top
-step global_place        make BUILD="$BUILD" global-place-part
-step equivalence         make BUILD="$BUILD" equiv-part
-step early_part          make BUILD="$BUILD" early-part
-step early_top           make BUILD="$BUILD" early-top
-step placement           make BUILD="$BUILD" place-part place-top
-step floorplan_targets   make BUILD="$BUILD" check-floorplan
-step no_256x64           make BUILD="$BUILD" check-256x64
+# Partition through placement, with its checks. The partition is not routed
+# here, so the top is built without its timing view.
+TOP_ALONE=PART_VIEW_SLOW=
+step synthesis           make BUILD="$BUILD" $TOP_ALONE synth-part synth-top
+step global_place        make BUILD="$BUILD" $TOP_ALONE global-place-part
+step equivalence         make BUILD="$BUILD" $TOP_ALONE equiv-part
+step early_part          make BUILD="$BUILD" $TOP_ALONE early-part
+step early_top           make BUILD="$BUILD" $TOP_ALONE early-top
+step placement           make BUILD="$BUILD" $TOP_ALONE place-part place-top
+step floorplan_targets   make BUILD="$BUILD" $TOP_ALONE check-floorplan
+step no_256x64           make BUILD="$BUILD" $TOP_ALONE check-256x64
 
 if ((failed)); then
   echo "failed: ${failures[*]}"
