@@ -181,3 +181,25 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,197
      - 18,922
+   * - make_signoff, partition
+     - 978aa14
+     - lsdm_part
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - 7,327
+     - 30,341 synthesized
+   * - make_signoff, top
+     - 978aa14
+     - lsdm_top
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +69.6
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,197
+     - 18,922
