@@ -58,6 +58,14 @@ input_ns  = [0.0, 3.6]               # against reg_clk
 output_ns = [0.0, 3.6]
 
 # -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"              # 574.99 x 311.04 um, eight partitions at 53% around the spine
+max    = 179000.0
+
+# -----------------------------------------------------------------------------
 # Throughput
 # -----------------------------------------------------------------------------
 
