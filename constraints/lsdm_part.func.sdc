@@ -12,6 +12,9 @@ create_clock -name dsp_clk -period 941 [get_ports dsp_clk]
 set_clock_uncertainty -setup 28 [get_clocks dsp_clk]
 set_clock_uncertainty -hold  8  [get_clocks dsp_clk]
 
+# Clock transition at every tree pin
+set_max_transition -clock_path 75 [get_clocks dsp_clk]
+
 # =============================================================================
 # Mode
 # =============================================================================

@@ -14,6 +14,9 @@ create_clock -name reg_clk -period 8000 [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [get_clocks {dsp_clk reg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {dsp_clk reg_clk}]
 
+# Clock transition at every tree pin
+set_max_transition -clock_path 75 [get_clocks {dsp_clk reg_clk}]
+
 # =============================================================================
 # Mode
 # =============================================================================
