@@ -341,6 +341,52 @@ on ``dsp_clk`` and one on ``reg_clk``. Clock gates (``lsdm_clock_gate``) pass
 the clock while ``scan_en`` is high. Synchronizers (``lsdm_sync``) are
 wrapped, and no chain ends on a first synchronizer stage.
 
+7.4 Clock trees
+---------------
+
+Each level has one tree for each clock, built on M5 with a BUFx16f root and
+BUFx12, BUFx8 and BUFx4 buffers below it, and at most 25 ps of skew. The
+SRAMs' clock pins are held out of the tree while it is built, because the
+tree builder gave them a tree of their own that arrived far from the
+registers. Each is then driven by a BUFx12 of its own, placed beside the
+macro and fed from the net of the nearest leaf buffer. In the top the clock
+pins are about 130 um of wire from the spine, and the channels have no rows.
+Eight short rows at the foot of the middle channel (9.5 um wide, each with
+its own tap) therefore take the roots of both trees, about 30 um from their
+pins, because the pin's driver alone gave a root in the spine an edge of
+144 ps. A soft blockage keeps other logic out of these rows.
+
+The transition at every pin of both trees (buffers, clock gates, and the
+clock pins of flops and SRAMs, the partitions' trees included in the top's)
+must be at most 75 ps at every corner and in both modes. The constraints of
+both levels set this limit on the clock paths of every clock. It is derived
+from the following figures.
+
+========================================  ==============  =====================
+Figure                                    Value           Source
+========================================  ==============  =====================
+Flop clock pin, characterized range       5 to 320 ps     kit Liberty, SS
+SRAM clock pin, characterized range       9 to 227 ps     SRAM Liberty
+SDFHx1 clock-to-output at SS, 1.44 fF     83 ps at a      kit Liberty, SS
+                                          40 ps edge,
+                                          94 ps at 80 ps
+Clock edge at the registers               25 to 28 ps     sign-off, TT
+Worst tree pin before the limit, SS       61 ps           partition, trunk
+                                          144 ps          top, clock entry
+========================================  ==============  =====================
+
+A clock edge costs a register about a quarter of a picosecond of
+clock-to-output for each picosecond of transition, and it adds to the
+spread between early and late sinks under OCV. A limit of 8% of the
+``dsp_clk`` period (75 ps) bounds that cost at about 10 ps over the
+registers' usual edge, keeps every sink inside the range in which its clock
+pin is characterized, and leaves 14 ps over the worst trunk pin of the
+partition's first tree at SS for ECO buffers and for the chip's own clock
+entry. The same figure applies to ``reg_clk`` and to the shift clocks, whose
+trees have the same structure. The check ``clock-slew`` reads the transition
+at every tree pin on the final layout, at SS, TT and FF in both modes, and
+fails where one is over the limit.
+
 8 Floorplan
 ===========
 

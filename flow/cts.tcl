@@ -87,6 +87,9 @@ foreach net [$block getNets] {
   lappend leaves [list [$driver getInst] [tree_root $net]]
 }
 
+# A leaf's own master, at its smallest, drove the macro's 25 fF clock pin
+# past the clock transition limit, so the macro buffer has a fixed size.
+set macro_buffer [[ord::get_db] findMaster $clock_macro_buffer]
 set index 0
 foreach pair $macro_clocks {
   lassign $pair iterm root_name
@@ -112,7 +115,7 @@ foreach pair $macro_clocks {
   }
 
   # Placed at the pin's height just outside the halo, and legalized later
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -121,7 +124,7 @@ foreach pair $macro_clocks {
   set box [[$iterm getInst] getBBox]
   set halo [dbu [expr {$macro_halo_x + 0.5}]]
   if {$px - [$box xMin] < [$box xMax] - $px} {
-    set x [expr {[$box xMin] - $halo - [[$best getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
   } else {
     set x [expr {[$box xMax] + $halo}]
   }
@@ -130,6 +133,29 @@ foreach pair $macro_clocks {
   puts [format "Clock: %s/%s on %s beside %s, %.1f um from it" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [microns $best_distance]]
   incr index
+}
+
+# =============================================================================
+# Clock entry
+# =============================================================================
+
+# The pin's weak driver cannot carry a long wire within the clock transition
+# limit, so the root buffer must stand near its clock pin. In the top the
+# tree builder puts it in the entry rows at the foot of the middle channel.
+foreach clock [all_clocks] {
+  set port [$block findBTerm [get_full_name [get_property $clock sources]]]
+  set net [$port getNet]
+  if {[llength [$net getITerms]] != 1} {
+    error "Clock: [$port getName] drives [llength [$net getITerms]] pins, not its root buffer alone"
+  }
+  set root [[lindex [$net getITerms] 0] getInst]
+  set pin [$port getBBox]
+  lassign [$root getLocation] x y
+  set length [microns [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]]
+  puts [format "Clock: %s is %.1f um from its root %s" [$port getName] $length [$root getName]]
+  if {$length > $clock_entry_distance} {
+    error "Clock: the root of [$port getName] is more than $clock_entry_distance um from its pin"
+  }
 }
 
 # =============================================================================

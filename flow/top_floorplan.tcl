@@ -149,6 +149,39 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -row_min_width $row_min_width
 
 # =============================================================================
+# Clock entry rows
+# =============================================================================
+
+# The clock pins are about 130 um of wire from the tree's roots in the spine,
+# and the channels have no rows, so nothing could buffer that wire near the
+# pins. A few rows at the foot of the middle channel, each with a tap of its
+# own, take the clock entry buffers. A soft blockage keeps the placer's logic
+# out of them.
+set entry_llx [expr {$channel_llx + $partition_halo}]
+set entry_urx [expr {$channel_urx - $partition_halo}]
+set site_master [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set entry_llx [expr {ceil($entry_llx / $site_width - 1e-9) * $site_width}]
+set sites [expr {int(floor(($entry_urx - $entry_llx) / $site_width + 1e-9))}]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+for {set index 0} {$index < $entry_rows} {incr index} {
+  set y [expr {$core_lly + $index * $row_height}]
+  set orientation [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block ENTRY_ROW_$index $site_master [dbu $entry_llx] [dbu $y] \
+    $orientation HORIZONTAL $sites [$site_master getWidth]
+  set tap [odb::dbInst_create $block $tap_master ENTRY_TAP_$index]
+  $tap setOrient $orientation
+  $tap setLocation [dbu $entry_llx] [dbu $y]
+  $tap setPlacementStatus FIRM
+}
+set blockage [odb::dbBlockage_create $block [dbu $entry_llx] [dbu $core_lly] \
+  [dbu $entry_urx] [dbu [expr {$core_lly + $entry_rows * $row_height}]]]
+$blockage setSoft
+puts [format "Floorplan: %d clock entry rows of %.3f um at x %.3f" $entry_rows \
+  [expr {$sites * $site_width}] $entry_llx]
+
+# =============================================================================
 # Pins
 # =============================================================================
 

@@ -21,6 +21,8 @@ set clock_max_skew         25                ;# ps
 set clock_buffers          {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer      BUFx16f_ASAP7_75t_R
 set clock_held_pins        {}
+set clock_macro_buffer     BUFx12_ASAP7_75t_R
+set clock_entry_distance   50                ;# um, pin to root at most
 
 # =============================================================================
 # Repair
@@ -34,6 +36,7 @@ set hold_margin            10                ;# ps
 # =============================================================================
 
 set global_route_adjustment {M2 0.35 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set mouth_route_adjustment  {M4 0.1}
 set decap_cells            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* \
                             DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}   ;# every flavour
 set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

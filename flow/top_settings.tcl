@@ -21,6 +21,7 @@ set partition_halo         1.08
 set tap_cell               TAPCELL_ASAP7_75t_R
 set tap_distance           25
 set row_min_width          14.0              ;# narrower rows would get no tap
+set entry_rows             8                 ;# at the foot of the middle channel
 set tie_low_cell           TIELOx1_ASAP7_75t_R
 set tie_low_pin            L
 set withdrawn_shape        256x64
