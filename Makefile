@@ -272,16 +272,17 @@ early-top: $(TOP_NETLIST)
 # command's job count leaves the layout's thread count, and so its results,
 # unchanged.
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
+SIGNOFF_FLAGS ?=
 PART_FINAL ?= $(PART_DIR)/final.def $(PART_DIR)/final.gds $(PART_DIR)/lsdm_part.lef
 TOP_FINAL  ?= $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
   $(foreach corner,slow typical fast,$(PART_DIR)/lsdm_part.$(corner).lib)
 
 signoff-part: $(PART_NETLIST) $(PART_FINAL)
-	signoff run signoff/lsdm_part.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
+	signoff run signoff/lsdm_part.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/lsdm_part
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
-	signoff run signoff/lsdm_top.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
+	signoff run signoff/lsdm_top.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/lsdm_top
 
 # =============================================================================
@@ -313,10 +314,14 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	$(call refused_case,slvt-share,$(SLVT_SHARE) tests/cases/slvt_bad/netlist.v)
 	$(SLVT_SHARE) $(PART_DIR)/final.v:8 $(TOP_DIR)/final.v
 
-# make signoff runs the command at both levels and then every own check, and
-# fails at the end if any of them failed.
+# make signoff runs the command at both levels and every own check, and fails
+# at the end if any of them failed. The own checks read only the built
+# layouts, so they run beside the top's sign-off, and the IR split, which
+# reads both reports, comes last. SIGNOFF_FLAGS=--release gives the release
+# run.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
-  reset-x-final flat-timing latency ir-split
+  reset-x-final flat-timing latency
+REPORT_CHECKS := ir-split
 
 # The own checks share no output, so OWN_JOBS of them may run at once.
 OWN_JOBS ?= 1
@@ -324,6 +329,7 @@ OWN_JOBS ?= 1
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) || status=1; \
+	$(MAKE) -k -j $$(($(OWN_JOBS) + 1)) signoff-top $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(REPORT_CHECKS) || status=1; \
 	exit $$status
