@@ -67,6 +67,7 @@ FORCE:
 
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include flow/clock_slew.mk
 endif
 
 # Every DEF that a layout stage writes is checked for the withdrawn shape
@@ -316,7 +317,7 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # make signoff runs the command at both levels and then every own check, and
 # fails at the end if any of them failed.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
-  reset-x-final flat-timing latency ir-split
+  reset-x-final flat-timing clock-slew latency ir-split
 
 # The own checks share no output, so OWN_JOBS of them may run at once.
 OWN_JOBS ?= 1
