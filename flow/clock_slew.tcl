@@ -55,7 +55,8 @@ set_propagated_clock [all_clocks]
 # =============================================================================
 
 # The limits are taken from the constraints as the session holds them, by
-# running the transition lines of its own SDC output in a child interpreter.
+# running the clock path lines of its own SDC output in a child interpreter.
+# Limits on ports, pins or the design do not apply to clock pins.
 set loaded_sdc $out_dir/$name.loaded.sdc
 write_sdc $loaded_sdc
 set channel [open $loaded_sdc]
@@ -81,7 +82,7 @@ proc record_transition {args} {
   }
 }
 foreach line $loaded_lines {
-  if {[regexp {^set_max_transition\s} $line]} {
+  if {[regexp {^set_max_transition\s.*-clock_path\s} $line]} {
     interp eval $reader $line
   }
 }
