@@ -30,14 +30,16 @@ driver without parasitics or no clock pin at all gives exit 2.
 2 Run
 =====
 
-Run ``clock_slew`` is ``make clock-slew`` on commit 550d9fd, made on the
+Run ``clock_slew`` is ``make clock-slew`` on commit 8f48ef4, made on the
 build of the previous layout, before the clock entry change. The content
 stamps of that build match the sources of commits 978aa14 to 0ec57f5, so it
 is the layout of run ``make_signoff``. The build was made before the clock
 path limit entered the constraints, and make would rebuild both levels from
 synthesis for the changed constraints. The six final files of both levels
 were therefore named to make with ``-o``. The run took 4 minutes at four
-threads, and the summary is in ``build/clock_slew/summary.txt``.
+threads, and the summary is in ``build/clock_slew/summary.txt``. The same
+run on commit 550d9fd, which read limits from every transition line of the
+loaded constraints, gave the same figures.
 
 3 Bad cases
 ===========
@@ -54,7 +56,7 @@ in the functional mode. Make printed these lines.
    Clock buffer swap: clkbuf_leaf_0__12180_ from BUFx12_ASAP7_75t_R to BUFx2_ASAP7_75t_R, 32 pins on its net
    clock-slew: the bad case limit_40ps was refused (exit 1): clock slew: FAIL clkbuf_3_7__f_dsp_clk/A 61.3 ps, limit 40 ps, corner slow, mode func
    clock-slew: the bad case weak_buffer was refused (exit 1): clock slew: FAIL u_lookup.g_slot[11].interval[11]$_DFF_P_/CLK 151.8 ps, limit 75 ps, corner slow, mode func
-   clock-slew: the bad case no_limit was refused (exit 2): Error: clock_slew.tcl, 96 Clock slew: clock dsp_clk has no clock path transition limit in build/clock_slew/bad/func_no_limit.sdc
+   clock-slew: the bad case no_limit was refused (exit 2): Error: clock_slew.tcl, 97 Clock slew: clock dsp_clk has no clock path transition limit in build/clock_slew/bad/func_no_limit.sdc
 
 The 40 ps limit put 213 pins over, and the weak buffer put 32 over, its
 output and all 31 of its sinks.
