@@ -67,6 +67,7 @@ FORCE:
 
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include flow/clock_slew.mk
 endif
 
 # Every DEF that a layout stage writes is checked for the withdrawn shape
@@ -320,7 +321,7 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # reads both reports, comes last. SIGNOFF_FLAGS=--release gives the release
 # run.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
-  reset-x-final flat-timing latency
+  reset-x-final flat-timing clock-slew latency
 REPORT_CHECKS := ir-split
 
 # The own checks share no output, so OWN_JOBS of them may run at once.
