@@ -39,8 +39,7 @@ resets and scan on the south edge. The block routes on M1 to M7 and leaves
 every third M7 track over its whole outline free for the chip's host buses.
 M8 and M9 carry its supply mesh, and the chip's power grid joins it there.
 
-The pin order along each edge, which the neighbours need, has not been
-written yet.
+.. include:: pin_order.rst
 
 3 Clocks and resets
 ===================
