@@ -70,6 +70,8 @@ include flow/layout.mk
 include flow/clock_slew.mk
 endif
 
+include flow/pins.mk
+
 # Every DEF that a layout stage writes is checked for the withdrawn shape
 # before the stage's target counts as made.
 LAYOUT_STAGES ?= 1_floorplan 2_scan 3_grid 4_global_place 5_placed
