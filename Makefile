@@ -69,6 +69,8 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
 
+include flow/views.mk
+
 # Every DEF that a layout stage writes is checked for the withdrawn shape
 # before the stage's target counts as made.
 LAYOUT_STAGES ?= 1_floorplan 2_scan 3_grid 4_global_place 5_placed
