@@ -77,9 +77,17 @@ $(3)/budgets/%.txt: $(3)/budgets/%.stamp
 	$$(call view_session,$(1),$$(word 2,$$(subst ., ,$$*)),flow/view_budgets.tcl,$(3)/logs/budgets.$$*.log, \
 	  LAYOUT_VIEW_SDC=constraints/$(1).$$(word 1,$$(subst ., ,$$*)).sdc LAYOUT_VIEW_BUDGETS=$$@)
 
-$(3)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/budgets/%.slow.txt $(3)/budgets/%.fast.txt flow/handoff_sdc.py
+# The constraints of each mode take -max at SS and -min at FF, as sign-off
+# judges them. Those of one mode and corner hold at that corner alone.
+$(foreach mode,$(VIEW_MODES),$(3)/$(1).$(mode).sdc): $(3)/$(1).%.sdc: constraints/$(1).%.sdc \
+  $(3)/budgets/%.slow.txt $(3)/budgets/%.fast.txt flow/handoff_sdc.py
 	$(HANDOFF_SDC) --sdc $$< --slow $(3)/budgets/$$*.slow.txt --fast $(3)/budgets/$$*.fast.txt \
 	  --level $(1) --mode $$* --out $$@
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/$(1).$(mode).$(corner).sdc)): \
+  $(3)/$(1).%.sdc: $(3)/budgets/%.txt $(foreach mode,$(VIEW_MODES),constraints/$(1).$(mode).sdc) flow/handoff_sdc.py
+	$(HANDOFF_SDC) --sdc constraints/$(1).$$(word 1,$$(subst ., ,$$*)).sdc \
+	  --corner $$(word 2,$$(subst ., ,$$*)) $$< --level $(1) --mode $$(word 1,$$(subst ., ,$$*)) --out $$@
 
 # Ports whose arcs rest on an SRAM's or a partition's view
 $(3)/estimates.stamp: $(2)/final.odb FORCE
@@ -98,7 +106,8 @@ $(foreach corner,$(VIEW_CORNERS),$(3)/$(1).$(corner).lib) $(3)/$(1).notes.txt &:
 	  $(if $(4),--lef-note "$(4)")
 
 $(1)_VIEWS := $(addprefix $(3)/$(1),.gds .lef .v .$(SPEF_CORNER).spef .notes.txt \
-  $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+  $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),.$(mode).sdc $(foreach corner,$(VIEW_CORNERS),.$(mode).$(corner).sdc)))
 
 endef
 
@@ -130,7 +139,7 @@ views: views-part views-top
 # Stamps and arrivals stay between runs, so that a session is redone on
 # content alone.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views.$(corner).stamp) \
-  $(foreach level,lsdm_part lsdm_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast, \
+  $(foreach level,lsdm_part lsdm_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(VIEWS_DIR)/$(level)/budgets/$(mode).$(corner).stamp $(VIEWS_DIR)/$(level)/budgets/$(mode).$(corner).txt)))
 
 # =============================================================================
@@ -143,10 +152,11 @@ views: views-part views-top
 # check must refuse an abstract with a pin taken out and constraints with one
 # budget changed before its verdict on the views counts.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
-# Constraints agree where sign-off judges them, setup at SS and hold at FF.
-# An output path may read up to 20 ps worse with the hand-off constraints,
-# which lose the reconvergence credit of the reference register.
-VIEW_TOLERANCE := --judge setup slow --judge hold fast --optimistic 0.5 --pessimistic 20
+# The worst slacks with the constraints of a mode and corner must agree with
+# the project's at that corner, and those with the constraints of a mode at
+# the checks of sign-off. An output path may read up to 20 ps worse, since
+# the plain budgets lose the reconvergence credit of the reference register.
+VIEW_TOLERANCE := --optimistic 0.5 --pessimistic 20
 VIEW_THREADS   := LAYOUT_THREADS=$(TOOL_THREADS) LAYOUT_TECH_LEF=$(TECH_LEF)
 
 liberty_of = $(LIBERTY_$(call upper,$(1))) $(MACRO_LIBERTY)
@@ -183,6 +193,7 @@ view_refused = status=0; $(2) > $(VIEW_CHECK_DIR)/bad/$(1).log 2>&1 || status=$$
   echo "views-check: the bad case $(1) was refused: $$(grep -m 1 ^FAIL $(VIEW_CHECK_DIR)/bad/$(1).log)"
 
 VIEW_BAD := $(VIEW_CHECK_DIR)/bad
+VIEW_SDC_DIR := $(VIEW_CHECK_DIR)/sdc
 comma    := ,
 
 .PHONY: views-check
@@ -194,22 +205,26 @@ views-check: views flow/views_check.tcl flow/views_timing.tcl scripts/check_view
 	$(call lef_session,lsdm_top,slow,$(VIEW_BAD)/lsdm_top.lef,$(VIEW_BAD)/lef)
 	$(call view_refused,lef,$(call lef_verdict,lsdm_top,slow,$(VIEW_BAD)/lef))
 	awk '/^set_input_delay .*-max/ && !done { for (i = 1; i < NF; i++) if ($$i == "-max") $$(i + 1) += 200; done = 1 } { print }' \
-	  $(PART_VIEWS)/lsdm_part.func.sdc > $(VIEW_BAD)/lsdm_part.func.sdc
-	! cmp -s $(VIEW_BAD)/lsdm_part.func.sdc $(PART_VIEWS)/lsdm_part.func.sdc
+	  $(PART_VIEWS)/lsdm_part.func.slow.sdc > $(VIEW_BAD)/lsdm_part.func.slow.sdc
+	! cmp -s $(VIEW_BAD)/lsdm_part.func.slow.sdc $(PART_VIEWS)/lsdm_part.func.slow.sdc
 	$(call sdc_session,lsdm_part,slow,constraints/lsdm_part.func.sdc,$(VIEW_BAD)/project)
-	$(call sdc_session,lsdm_part,slow,$(VIEW_BAD)/lsdm_part.func.sdc,$(VIEW_BAD)/handoff)
+	$(call sdc_session,lsdm_part,slow,$(VIEW_BAD)/lsdm_part.func.slow.sdc,$(VIEW_BAD)/handoff)
 	$(call view_refused,sdc,$(VIEW_CHECK) sdc $(VIEW_TOLERANCE) \
-	  --case lsdm_part.func.slow$(comma)$(VIEW_BAD)/project$(comma)$(VIEW_BAD)/handoff)
+	  --case lsdm_part.func.slow $(VIEW_BAD)/project $(VIEW_BAD)/handoff setup$(comma)hold)
 	$(foreach level,lsdm_part lsdm_top,$(foreach corner,$(VIEW_CORNERS), \
 	  $(call lef_session,$(level),$(corner),$(VIEWS_DIR)/$(level)/$(level).lef,$(VIEW_CHECK_DIR)/$(level).$(corner)); \
 	  $(call lef_verdict,$(level),$(corner),$(VIEW_CHECK_DIR)/$(level).$(corner)) \
 	  | tee -a $(VIEW_CHECK_DIR)/summary.txt;))
 	$(foreach level,lsdm_part lsdm_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	  $(call sdc_session,$(level),$(corner),constraints/$(level).$(mode).sdc,$(VIEW_CHECK_DIR)/sdc/$(level).$(mode).$(corner).project); \
-	  $(call sdc_session,$(level),$(corner),$(VIEWS_DIR)/$(level)/$(level).$(mode).sdc,$(VIEW_CHECK_DIR)/sdc/$(level).$(mode).$(corner).handoff);)))
+	  $(call sdc_session,$(level),$(corner),constraints/$(level).$(mode).sdc,$(VIEW_SDC_DIR)/$(level).$(mode).$(corner).project); \
+	  $(call sdc_session,$(level),$(corner),$(VIEWS_DIR)/$(level)/$(level).$(mode).$(corner).sdc,$(VIEW_SDC_DIR)/$(level).$(mode).$(corner).corner); \
+	  $(if $(filter slow fast,$(corner)),$(call sdc_session,$(level),$(corner),$(VIEWS_DIR)/$(level)/$(level).$(mode).sdc,$(VIEW_SDC_DIR)/$(level).$(mode).$(corner).mode);))))
 	$(VIEW_CHECK) sdc $(VIEW_TOLERANCE) \
 	  $(foreach level,lsdm_part lsdm_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	  --case $(level).$(mode).$(corner),$(VIEW_CHECK_DIR)/sdc/$(level).$(mode).$(corner).project,$(VIEW_CHECK_DIR)/sdc/$(level).$(mode).$(corner).handoff))) \
+	  --case $(level).$(mode).$(corner) $(VIEW_SDC_DIR)/$(level).$(mode).$(corner).project \
+	    $(VIEW_SDC_DIR)/$(level).$(mode).$(corner).corner setup$(comma)hold \
+	  $(if $(filter slow fast,$(corner)),--case $(level).$(mode).sdc@$(corner) $(VIEW_SDC_DIR)/$(level).$(mode).$(corner).project \
+	    $(VIEW_SDC_DIR)/$(level).$(mode).$(corner).mode $(if $(filter slow,$(corner)),setup,hold))))) \
 	  | tee -a $(VIEW_CHECK_DIR)/summary.txt
 	$(VIEW_CHECK) gds --level lsdm_part --gds $(PART_VIEWS)/lsdm_part.gds --def $(PART_DIR)/final.def \
 	  --expect fakeram7_256x32 3 --expect fakeram7_128x64 2 | tee -a $(VIEW_CHECK_DIR)/summary.txt
