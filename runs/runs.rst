@@ -203,3 +203,25 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,197
      - 18,922
+   * - views, partition
+     - 3070f1b
+     - lsdm_part
+     - hand-off views read back, project constraints on the final netlist
+     - +30.86
+     - 0
+     - +10.08
+     - \-
+     - \-
+     - \-
+     - \-
+   * - views, top
+     - 3070f1b
+     - lsdm_top
+     - hand-off views read back, project constraints on the final netlist
+     - +29.95
+     - 0
+     - +15.29
+     - \-
+     - \-
+     - \-
+     - \-
