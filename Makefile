@@ -70,6 +70,7 @@ include flow/layout.mk
 include flow/clock_slew.mk
 endif
 
+include flow/views.mk
 include flow/pins.mk
 
 # Every DEF that a layout stage writes is checked for the withdrawn shape
