@@ -9,24 +9,39 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 LOGS=$BUILD/ci
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
 
-# $1 name, rest the command; output goes to the step's log
+# Thread counts
+# The machine has 15 cores and CI keeps three of them free. The layout lane
+# runs at the make files' TOOL_THREADS (4), which its results depend on, so it
+# is never raised here. Each function run gets 5 cores: it compiles its mutant
+# bench for about nine minutes, mostly on one core, while the layout lane runs,
+# and its mutants then take the cores that the layout lane has left. That is
+# 14 cores at most by count and about 12 in use.
+FUNCTION_JOBS=${FUNCTION_JOBS:-5}
+
+# =============================================================================
+# Steps and lanes
+# =============================================================================
+
+# $1 name, rest the command. The output goes to the step's log, and its exit
+# status and time to NAME.result beside it. The verdict line is printed when
+# the step ends, and the log tails of failed steps after every lane has ended.
 step() {
   local name=$1
   shift
+  echo "$lane $name" >> "$LOGS/steps"
   local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS  %-22s %5d s\n' "$name" $((SECONDS - start))
+  local status=0
+  "$@" > "$LOGS/$name.log" 2>&1 || status=$?
+  local seconds=$((SECONDS - start))
+  echo "$status $seconds" > "$LOGS/$name.result"
+  if ((status == 0)); then
+    printf 'PASS  %-22s %5d s\n' "$name" "$seconds"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    printf 'FAIL  %-22s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$LOGS/$name.log"
-    tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+    lane_failures=$((lane_failures + 1))
+    printf 'FAIL  %-22s %5d s  (%s)\n' "$name" "$seconds" "$LOGS/$name.log"
   fi
 }
 
@@ -35,35 +50,133 @@ step() {
 signoff_step() {
   local name=$1
   shift
-  step "$name" signoff run "$@" -j 4 -D build="$BUILD" --out "$BUILD/signoff/$name"
+  step "$name" signoff run "$@" -j "$FUNCTION_JOBS" -D build="$BUILD" --out "$BUILD/signoff/$name"
 }
 
 cases_unchanged() {
   git diff --exit-code --stat -- tests/cases
 }
 
+# $1 lane name, rest a function of steps, run in the background. A lane exits
+# non-zero when one of its steps failed or when it did not finish.
+lane_names=()
+lane_pids=()
+start_lane() {
+  local name=$1
+  shift
+  (
+    lane=$name
+    lane_failures=0
+    "$@"
+    ((lane_failures == 0))
+  ) &
+  lane_names+=("$name")
+  lane_pids+=($!)
+}
+
+# Stop every lane on a cancel
+trap 'trap - INT TERM; kill 0' INT TERM
+
+# =============================================================================
 # Project and model
+# =============================================================================
+
+# The benches of every lane read the cases, so these run first
+lane=main
+lane_failures=0
 step lock                signoff lock
 step model               make BUILD="$BUILD" model
 step cases_current       cases_unchanged
 
+# =============================================================================
 # Function at both levels
-signoff_step part_function signoff/lsdm_part.toml --only "$FUNCTION_CHECKS"
-signoff_step top_function  signoff/lsdm_top.toml  --only "$FUNCTION_CHECKS"
+# =============================================================================
 
-step fixed_latencies     make BUILD="$BUILD" latency
+part_function() {
+  signoff_step part_function signoff/lsdm_part.toml --only "$FUNCTION_CHECKS"
+}
 
-# Partition through placement, with its checks. The partition is not routed
-# here, so the top is built without its timing view.
+top_function() {
+  signoff_step top_function signoff/lsdm_top.toml --only "$FUNCTION_CHECKS"
+}
+
+start_lane part part_function
+start_lane top top_function
+
+# =============================================================================
+# Own benches and layout
+# =============================================================================
+
+# The partition is not routed here, so the top is built without its timing
+# view. These steps run one after another in one lane, well within the time
+# of the function runs. Two make calls in one build folder must never run at
+# once, because each rewrites the content stamps of the stages that it
+# depends on.
 TOP_ALONE=PART_VIEW_SLOW=
-step synthesis           make BUILD="$BUILD" $TOP_ALONE synth-part synth-top
-step global_place        make BUILD="$BUILD" $TOP_ALONE global-place-part
-step equivalence         make BUILD="$BUILD" $TOP_ALONE equiv-part
-step early_part          make BUILD="$BUILD" $TOP_ALONE early-part
-step early_top           make BUILD="$BUILD" $TOP_ALONE early-top
-step placement           make BUILD="$BUILD" $TOP_ALONE place-part place-top
-step floorplan_targets   make BUILD="$BUILD" $TOP_ALONE check-floorplan
-step no_256x64           make BUILD="$BUILD" $TOP_ALONE check-256x64
+
+build_lane() {
+  # Own benches
+  step fixed_latencies   make BUILD="$BUILD" latency
+
+  # Partition through placement, with its checks
+  step synthesis         make BUILD="$BUILD" $TOP_ALONE synth-part synth-top
+  step global_place      make BUILD="$BUILD" $TOP_ALONE global-place-part
+  step equivalence       make BUILD="$BUILD" $TOP_ALONE equiv-part
+  step early_part        make BUILD="$BUILD" $TOP_ALONE early-part
+  step early_top         make BUILD="$BUILD" $TOP_ALONE early-top
+  step placement         make BUILD="$BUILD" $TOP_ALONE place-part place-top
+  step floorplan_targets make BUILD="$BUILD" $TOP_ALONE check-floorplan
+  step no_256x64         make BUILD="$BUILD" $TOP_ALONE check-256x64
+}
+
+start_lane build build_lane
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+# Every lane is waited for and its exit status kept
+declare -A lane_status
+for index in "${!lane_names[@]}"; do
+  status=0
+  wait "${lane_pids[$index]}" || status=$?
+  lane_status[${lane_names[$index]}]=$status
+done
+
+# A step counts from its result file. One with no result did not finish, and
+# a lane that failed with no failed step counts as a failure of its own.
+passed=0
+failed=0
+failures=()
+declare -A lane_failed
+while read -r step_lane name; do
+  if read -r status seconds 2> /dev/null < "$LOGS/$name.result"; then
+    if ((status == 0)); then
+      passed=$((passed + 1))
+      continue
+    fi
+  else
+    printf 'FAIL  %-22s        did not finish  (%s)\n' "$name" "$LOGS/$name.log"
+  fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  lane_failed[$step_lane]=1
+done < "$LOGS/steps"
+
+for name in "${lane_names[@]}"; do
+  if ((lane_status[$name] != 0)) && [ -z "${lane_failed[$name]:-}" ]; then
+    printf 'FAIL  lane %-17s        exit %d with no failed step\n' "$name" "${lane_status[$name]}"
+    failed=$((failed + 1))
+    failures+=("lane_$name")
+  fi
+done
+
+for name in "${failures[@]}"; do
+  if [ -f "$LOGS/$name.log" ]; then
+    echo "---- $name: $LOGS/$name.log"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+done
 
 if ((failed)); then
   echo "failed: ${failures[*]}"
