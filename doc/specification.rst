@@ -349,12 +349,17 @@ BUFx12, BUFx8 and BUFx4 buffers below it, and at most 25 ps of skew. The
 SRAMs' clock pins are held out of the tree while it is built, because the
 tree builder gave them a tree of their own that arrived far from the
 registers. Each is then driven by a BUFx12 of its own, placed beside the
-macro and fed from the net of the nearest leaf buffer. In the top the clock
-pins are about 130 um of wire from the spine, and the channels have no rows.
-Eight short rows at the foot of the middle channel (9.5 um wide, each with
-its own tap) therefore take the roots of both trees, about 30 um from their
-pins, because the pin's driver alone gave a root in the spine an edge of
-144 ps. A soft blockage keeps other logic out of these rows.
+macro and fed from the net of the nearest leaf buffer.
+
+In the top the clock pins are about 130 um of wire below the first branches
+of the trees in the spine, and the channels have no rows. A pin's driver
+alone gave a root in the spine an edge of 144 ps. Two groups of eight short
+rows (9.5 um wide, each with its own tap) are therefore placed in the middle
+channel, one at its foot and one halfway up, and a blockage keeps other
+cells out of them until the trees are built. The tree builder puts each root
+in the lower group, about 30 um from its pin. The root's net gets a BUFx16f
+in the upper group, and both spans up the channel are drawn at twice the
+width and spacing of the tree's own rule.
 
 The transition at every pin of both trees (buffers, clock gates, and the
 clock pins of flops and SRAMs, the partitions' trees included in the top's)

@@ -46,6 +46,21 @@ puts "Clock: [llength $macro_clocks] macro clock pins held out of the tree"
 # Tree
 # =============================================================================
 
+# The clock entry and trunk rows are free for the tree from now on.
+foreach row [$block getRows] {
+  if {![string match ENTRY_ROW_* [$row getName]] && ![string match TRUNK_ROW_* [$row getName]]} {
+    continue
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] < [[$row getBBox] xMax] && [$box xMax] > [[$row getBBox] xMin] &&
+        [$box yMin] < [[$row getBBox] yMax] && [$box yMax] > [[$row getBBox] yMin] &&
+        ![$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
 
@@ -155,6 +170,50 @@ foreach clock [all_clocks] {
   puts [format "Clock: %s is %.1f um from its root %s" [$port getName] $length [$root getName]]
   if {$length > $clock_entry_distance} {
     error "Clock: the root of [$port getName] is more than $clock_entry_distance um from its pin"
+  }
+}
+
+# A root at the foot of the middle channel drives about 130 um of wire up to
+# the first branches in the spine. That wire gets a buffer in the trunk rows
+# halfway up the channel, and both spans are drawn wider than the tree's own
+# rule, which keeps their far ends within the clock transition limit.
+if {$clock_trunk_width > 1} {
+  create_ndr -name clock_trunk -width *$clock_trunk_width -spacing *$clock_trunk_width
+  set trunk_rows {}
+  foreach row [$block getRows] {
+    if {[string match TRUNK_ROW_* [$row getName]]} {
+      lappend trunk_rows [$row getBBox]
+    }
+  }
+  if {[llength $trunk_rows] == 0} {
+    error "Clock: no clock trunk rows"
+  }
+  set row [lindex $trunk_rows [expr {[llength $trunk_rows] / 2}]]
+  set trunk_x [expr {([$row xMin] + [$row xMax]) / 2}]
+  set trunk_y [$row yMin]
+
+  foreach clock [all_clocks] {
+    set port [$block findBTerm [get_full_name [get_property $clock sources]]]
+    set root [[lindex [[$port getNet] getITerms] 0] getInst]
+    set trunk [[$root findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] \
+      clkbuf_[$port getName]_trunk]
+    set branch [odb::dbNet_create $block clknet_[$port getName]_trunk]
+    $branch setSigType CLOCK
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm getInst] ne $root} {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $trunk_x $trunk_y
+    $buffer setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$trunk getName]
+    assign_ndr -ndr clock_trunk -net [$branch getName]
+    puts "Clock: [$trunk getName] buffered by [$buffer getName] in the trunk rows,\
+      both spans at $clock_trunk_width times the width and spacing"
   }
 }
 

@@ -44,7 +44,8 @@ run_stage = mkdir -p $(dir $(3)) && \
 
 # $(call layout_stages,LEVEL,DIR,ENV,FLOORPLAN,GRID,SETTINGS,INPUTS)
 # Each stage saves its database and DEF, and is redone only when the content
-# of its scripts, settings, inputs or the previous database changes.
+# of its scripts, settings, inputs (the constraints among them) or the
+# previous database changes.
 define layout_stages
 
 $(2)/1_floorplan.stamp: $(7) FORCE
@@ -54,25 +55,25 @@ $(2)/1_floorplan.odb: $(2)/1_floorplan.stamp
 	$$(call run_stage,$$($(3)),$(4),$(2)/logs/1_floorplan.log)
 
 $(2)/2_scan.stamp: $(2)/1_floorplan.odb FORCE
-	$$(call stamp,$$@,$$< $(6) flow/scan_swap.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
+	$$(call stamp,$$@,$$< $(6) $(7) flow/scan_swap.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
 
 $(2)/2_scan.odb: $(2)/2_scan.stamp
 	$$(call run_stage,$$($(3)),flow/scan_swap.tcl,$(2)/logs/2_scan.log)
 
 $(2)/3_grid.stamp: $(2)/2_scan.odb FORCE
-	$$(call stamp,$$@,$$< $(6) $(5) $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
+	$$(call stamp,$$@,$$< $(6) $(7) $(5) $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
 
 $(2)/3_grid.odb: $(2)/3_grid.stamp
 	$$(call run_stage,$$($(3)),$(5),$(2)/logs/3_grid.log)
 
 $(2)/4_global_place.stamp: $(2)/3_grid.odb FORCE
-	$$(call stamp,$$@,$$< $(6) flow/place_global.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
+	$$(call stamp,$$@,$$< $(6) $(7) flow/place_global.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
 
 $(2)/4_global_place.odb: $(2)/4_global_place.stamp
 	$$(call run_stage,$$($(3)),flow/place_global.tcl,$(2)/logs/4_global_place.log)
 
 $(2)/5_placed.stamp: $(2)/4_global_place.odb FORCE
-	$$(call stamp,$$@,$$< $(6) flow/place_detailed.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
+	$$(call stamp,$$@,$$< $(6) $(7) flow/place_detailed.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
 
 $(2)/5_placed.odb: $(2)/5_placed.stamp
 	$$(call run_stage,$$($(3)),flow/place_detailed.tcl,$(2)/logs/5_placed.log)

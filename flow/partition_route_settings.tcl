@@ -23,6 +23,7 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_R
 set clock_held_pins        {fakeram7_256x32/clk fakeram7_128x64/clk}
 set clock_macro_buffer     BUFx12_ASAP7_75t_R
 set clock_entry_distance   50                ;# um, pin to root at most
+set clock_trunk_width      1                 ;# the tree's own rule only
 
 # =============================================================================
 # Repair
@@ -36,7 +37,7 @@ set hold_margin            10                ;# ps, against flat timing at the t
 # =============================================================================
 
 set global_route_adjustment {M2 0.45 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
-set mouth_route_adjustment  {}
+set congestion_rounds      100
 set decap_cells            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* \
                             DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}   ;# every flavour
 set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -18,30 +18,6 @@ foreach {layer adjustment} $global_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Every south wire of the top turns from the middle channel into the spine's
-# tracks at the channel's mouth. The cell-free band along the spine's edge
-# there needs little room for pin access, so its reservation is lowered.
-if {[llength $mouth_route_adjustment] > 0} {
-  set south {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master && [$inst getOrient] eq "MX"} {
-      lappend south [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] \
-        [microns [[$inst getBBox] yMax]]]
-    }
-  }
-  set south [lsort -real -index 0 $south]
-  set middle [expr {[llength $south] / 2}]
-  set mouth_llx [expr {[lindex $south [expr {$middle - 1}] 1] - $pin_south_spread}]
-  set mouth_urx [expr {[lindex $south $middle 0] + $pin_south_spread}]
-  set mouth_lly [lindex $south $middle 2]
-  set mouth_ury [expr {$mouth_lly + 2 * $spine_edge_band}]
-  foreach {layer adjustment} $mouth_route_adjustment {
-    set_global_routing_region_adjustment [list $mouth_llx $mouth_lly $mouth_urx $mouth_ury] \
-      -layer $layer -adjustment $adjustment
-  }
-  puts [format "Global route: channel mouth %.2f %.2f %.2f %.2f" $mouth_llx $mouth_lly $mouth_urx $mouth_ury]
-}
-
 # =============================================================================
 # Route and repair
 # =============================================================================
@@ -75,9 +51,12 @@ check_placement
 
 # This route must end with no gcell edge over its adjusted capacity, or
 # detailed routing is not started. The router writes the report only when
-# some edge is over, and the database is kept for the congestion map.
+# some edge is over, and the database is kept for the congestion map. The
+# router works on overflow for its full number of rounds rather than ending
+# early.
 file delete -force $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
+global_route -congestion_report_file $congestion -allow_congestion -verbose \
+  -congestion_iterations $congestion_rounds
 set overflow 0
 if {[file exists $congestion]} {
   set channel [open $congestion]

@@ -152,11 +152,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Clock entry rows
 # =============================================================================
 
-# The clock pins are about 130 um of wire from the tree's roots in the spine,
-# and the channels have no rows, so nothing could buffer that wire near the
-# pins. A few rows at the foot of the middle channel, each with a tap of its
-# own, take the clock entry buffers. A soft blockage keeps the placer's logic
-# out of them.
+# The clock pins are about 130 um of wire from the tree's branches in the
+# spine, and the channels have no rows, so nothing could buffer that wire.
+# Two groups of a few rows in the middle channel, each row with a tap of its
+# own, take the clock trees' roots (at the foot, near the pins) and the
+# buffers of their trunks (halfway up). A blockage keeps every cell out of
+# them until the tree is built, because logic placed there crowded the
+# channel's mouth.
 set entry_llx [expr {$channel_llx + $partition_halo}]
 set entry_urx [expr {$channel_urx - $partition_halo}]
 set site_master [[lindex [$block getRows] 0] getSite]
@@ -165,21 +167,25 @@ set row_height [microns [$site_master getHeight]]
 set entry_llx [expr {ceil($entry_llx / $site_width - 1e-9) * $site_width}]
 set sites [expr {int(floor(($entry_urx - $entry_llx) / $site_width + 1e-9))}]
 set tap_master [[ord::get_db] findMaster $tap_cell]
-for {set index 0} {$index < $entry_rows} {incr index} {
-  set y [expr {$core_lly + $index * $row_height}]
-  set orientation [expr {$index % 2 ? "MX" : "R0"}]
-  odb::dbRow_create $block ENTRY_ROW_$index $site_master [dbu $entry_llx] [dbu $y] \
-    $orientation HORIZONTAL $sites [$site_master getWidth]
-  set tap [odb::dbInst_create $block $tap_master ENTRY_TAP_$index]
-  $tap setOrient $orientation
-  $tap setLocation [dbu $entry_llx] [dbu $y]
-  $tap setPlacementStatus FIRM
+set trunk_first [expr {2 * round($partition_height / $row_height / 4)}]
+foreach {group first} [list ENTRY 0 TRUNK $trunk_first] {
+  for {set index $first} {$index < $first + $entry_rows} {incr index} {
+    set y [expr {$core_lly + $index * $row_height}]
+    set orientation [expr {$index % 2 ? "MX" : "R0"}]
+    set name ${group}_ROW_[expr {$index - $first}]
+    odb::dbRow_create $block $name $site_master [dbu $entry_llx] [dbu $y] \
+      $orientation HORIZONTAL $sites [$site_master getWidth]
+    set tap [odb::dbInst_create $block $tap_master ${group}_TAP_[expr {$index - $first}]]
+    $tap setOrient $orientation
+    $tap setLocation [dbu $entry_llx] [dbu $y]
+    $tap setPlacementStatus FIRM
+  }
+  set lly [expr {$core_lly + $first * $row_height}]
+  odb::dbBlockage_create $block [expr {[dbu $entry_llx] + [$tap_master getWidth]}] [dbu $lly] \
+    [dbu $entry_urx] [dbu [expr {$lly + $entry_rows * $row_height}]]
+  puts [format "Floorplan: %d clock %s rows of %.3f um at x %.3f, y %.3f" $entry_rows \
+    [string tolower $group] [expr {$sites * $site_width}] $entry_llx $lly]
 }
-set blockage [odb::dbBlockage_create $block [dbu $entry_llx] [dbu $core_lly] \
-  [dbu $entry_urx] [dbu [expr {$core_lly + $entry_rows * $row_height}]]]
-$blockage setSoft
-puts [format "Floorplan: %d clock entry rows of %.3f um at x %.3f" $entry_rows \
-  [expr {$sites * $site_width}] $entry_llx]
 
 # =============================================================================
 # Pins

@@ -23,6 +23,7 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_R
 set clock_held_pins        {}
 set clock_macro_buffer     BUFx12_ASAP7_75t_R
 set clock_entry_distance   50                ;# um, pin to root at most
+set clock_trunk_width      2                 ;# the root net up the middle channel
 
 # =============================================================================
 # Repair
@@ -35,8 +36,10 @@ set hold_margin            10                ;# ps
 # Routing and fill
 # =============================================================================
 
-set global_route_adjustment {M2 0.35 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-set mouth_route_adjustment  {M4 0.1}
+# The spine's cells cover about a ninth of it, so M2 and M4 keep less room
+# for pin access than in the partition.
+set global_route_adjustment {M2 0.3 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set congestion_rounds      100
 set decap_cells            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* \
                             DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}   ;# every flavour
 set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -383,10 +383,20 @@ def check_level(level, settings, design, start, library, report):
         intruders += [cell["name"] for cell in cells if cell["placed"] and overlaps(footprint(library, cell), keep_out)]
     report.judge("keep-outs free", not intruders, f"{len(intruders)} cells inside a keep-out {intruders[:3]}")
 
-    short = [f"{x:.2f},{y:.2f}" for site, x, y, count_x, count_y, step_x in design["rows"]
-             if (count_x - 1) * step_x + library["sites"][site][0] < TARGETS["min_tapped_row_um"]]
+    # A short row gets no tap from the flow's tap insertion, so it passes only
+    # with a tap of its own placed in it.
+    tap_cell = setting(settings, "tap_cell")[0]
+    taps = [component["placed"] for component in design["components"]
+            if component["master"] == tap_cell and component["placed"] is not None]
+    short = []
+    for site, x, y, count_x, count_y, step_x in design["rows"]:
+        width = (count_x - 1) * step_x + library["sites"][site][0]
+        if width >= TARGETS["min_tapped_row_um"]:
+            continue
+        if not any(abs(tap_y - y) < 1e-3 and x - 1e-3 <= tap_x < x + width for tap_x, tap_y in taps):
+            short.append(f"{x:.2f},{y:.2f}")
     report.judge("row lengths", not short,
-                 f"{len(short)} rows shorter than {TARGETS['min_tapped_row_um']} um, which get no tap {short[:3]}")
+                 f"{len(short)} rows shorter than {TARGETS['min_tapped_row_um']} um without a tap {short[:3]}")
 
     # Pins
     die = design["die"]
