@@ -80,6 +80,13 @@ $(2)/5_placed.odb: $(2)/5_placed.stamp
 
 $(2)/%.def: $(2)/%.odb ;
 
+$(2)/4_global_place.netlist.stamp: $(2)/4_global_place.odb FORCE
+	$$(call stamp,$$@,$$< $(6) flow/stage_netlist.tcl $(LAYOUT_COMMON),$$($(3)) $(ROUTER_VERSION))
+
+$(2)/4_global_place.v: $(2)/4_global_place.netlist.stamp
+	$$(call run_stage,$$($(3)) LAYOUT_NETLIST_STAGE=4_global_place,flow/stage_netlist.tcl, \
+	  $(2)/logs/4_global_place.netlist.log)
+
 $(2)/4_global_place.checked: $(2)/4_global_place.odb flow/check_stage.tcl
 	$$(call run_stage,$$($(3)) LAYOUT_CHECK_STAGE=4_global_place,flow/check_stage.tcl,$(2)/logs/4_global_place.check.log)
 	tail -n 1 $(2)/logs/4_global_place.check.log
