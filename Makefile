@@ -123,15 +123,43 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.stamp
 
 .PHONY: equiv-part
 
-equiv-part: $(PART_DIR)/equiv/passed
+# Both the synthesized netlist and the netlist of the partition's global
+# placement are proved. The placed one holds the scan flops with their enable
+# tied low, the tap cells and the placer's buffers and resized cells.
+PART_PLACED_NETLIST := $(PART_DIR)/4_global_place.v
+EQUIV_INPUTS        := $(PART_FILES) tools/equiv.sh tools/equiv_job.yaml.in
+EQUIV_SETTINGS       = $(EQUIV_VERSION) $(LIBERTY_SLOW) $(MACRO_LIBERTY)
+EQUIV_BAD_DIR       := $(PART_DIR)/equiv_bad
+
+equiv-part: $(PART_DIR)/equiv/passed $(PART_DIR)/equiv_placed/passed
 
 $(PART_DIR)/equiv.stamp: FORCE | $(PART_NETLIST)
-	$(call stamp,$@,$(PART_NETLIST) $(PART_FILES) tools/equiv.sh tools/equiv_job.yaml.in, \
-	  $(EQUIV_VERSION) $(LIBERTY_SLOW) $(MACRO_LIBERTY))
+	$(call stamp,$@,$(PART_NETLIST) $(EQUIV_INPUTS),$(EQUIV_SETTINGS))
 
 $(PART_DIR)/equiv/passed: $(PART_DIR)/equiv.stamp
 	rm -f $@
 	$(call prove_equal,lsdm_part,$(PART_NETLIST),$(PART_DIR)/stages,$(PART_FILES),dsp_clk,$(PART_DIR)/equiv)
+	touch $@
+
+$(PART_DIR)/equiv_placed.stamp: FORCE | $(PART_PLACED_NETLIST)
+	$(call stamp,$@,$(PART_PLACED_NETLIST) $(EQUIV_INPUTS) scripts/swap_cell.py,$(EQUIV_SETTINGS))
+
+# The proof must refuse a copy of the placed netlist with one AND gate made an
+# OR gate (exit 1, not equal) before its verdict on the real netlist counts.
+$(EQUIV_BAD_DIR)/refused: $(PART_DIR)/equiv_placed.stamp
+	rm -f $@
+	python3 scripts/swap_cell.py --netlist $(PART_PLACED_NETLIST) --from AND2x2 --to OR2x2 \
+	  --out $(EQUIV_BAD_DIR)/netlist.v
+	status=0; $(call prove_equal,lsdm_part,$(EQUIV_BAD_DIR)/netlist.v,$(PART_DIR)/stages,$(PART_FILES), \
+	  dsp_clk,$(EQUIV_BAD_DIR)/proof) > $(EQUIV_BAD_DIR)/proof.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -n 20 $(EQUIV_BAD_DIR)/proof.log; \
+	  echo "equiv-part: the bad case was not refused (exit $$status)"; exit 1; fi; \
+	echo "equiv-part: the bad case was refused: $$(tail -n 1 $(EQUIV_BAD_DIR)/proof.log)"
+	touch $@
+
+$(PART_DIR)/equiv_placed/passed: $(PART_DIR)/equiv_placed.stamp $(EQUIV_BAD_DIR)/refused
+	rm -f $@
+	$(call prove_equal,lsdm_part,$(PART_PLACED_NETLIST),$(PART_DIR)/stages,$(PART_FILES),dsp_clk,$(PART_DIR)/equiv_placed)
 	touch $@
 
 # =============================================================================
