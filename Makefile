@@ -10,6 +10,9 @@ MAKEFLAGS += --no-builtin-rules
 
 BUILD ?= build
 
+# make alone builds every hand-off view of both levels
+.DEFAULT_GOAL := views
+
 include flow/tech.mk
 include tools/tools.mk
 
@@ -352,7 +355,7 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # reads both reports, comes last. SIGNOFF_FLAGS=--release gives the release
 # run.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
-  reset-x-final flat-timing clock-slew latency
+  reset-x-final flat-timing clock-slew latency views-check pin-order
 REPORT_CHECKS := ir-split
 
 # The own checks share no output, so OWN_JOBS of them may run at once.
@@ -361,7 +364,7 @@ OWN_JOBS ?= 1
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
-	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) || status=1; \
+	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
 	$(MAKE) -k -j $$(($(OWN_JOBS) + 1)) signoff-top $(OWN_CHECKS) || status=1; \
 	$(MAKE) -k $(REPORT_CHECKS) || status=1; \
 	exit $$status
