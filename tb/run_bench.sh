@@ -49,6 +49,9 @@ else
 fi
 sources+=(tb/lsdm_tb.sv)
 
+# Protocol assertions, bound to RTL modules
+sources+=(tb/assertions/*.sv)
+
 # Build. The options follow the sign-off build, so that run times compare.
 mkdir -p "$build/logs"
 if [ $build_first -eq 1 ]; then
