@@ -196,6 +196,18 @@ bench:
 latency:
 	tests/latency/run_latency.sh
 
+# Protocol assertions. Every planted fault must be caught by its own
+# assertion before the bench runs with the assertions count, in Verilator as
+# the sign-off runs them and then in the simulator.
+ASSERTIONS_DIR := $(abspath $(BUILD))/assertions
+ASSERTION_JOBS ?= 3
+
+.PHONY: assertions
+assertions:
+	python3 tests/assertions/run_faults.py --jobs $(ASSERTION_JOBS) --work $(ASSERTIONS_DIR)/faults
+	BENCH_JOBS=$(ASSERTION_JOBS) BENCH_BUILD=$(ASSERTIONS_DIR)/bench tb/run_bench.sh
+	tests/assertions/run_simulator.sh $(ASSERTIONS_DIR)/simulator
+
 # Checks of every landing; the last line gives the passed and failed counts
 .PHONY: ci
 ci:

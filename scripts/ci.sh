@@ -52,6 +52,7 @@ signoff_step part_function signoff/lsdm_part.toml --only "$FUNCTION_CHECKS"
 signoff_step top_function  signoff/lsdm_top.toml  --only "$FUNCTION_CHECKS"
 
 step fixed_latencies     make BUILD="$BUILD" latency
+step assertions          make BUILD="$BUILD" assertions
 
 # Partition through placement, with its checks. The partition is not routed
 # here, so the top is built without its timing view.

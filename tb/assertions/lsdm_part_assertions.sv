@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lsdm_part_assertions.sv    Group start, lane payload and lookup latency
+// lsdm_part_assertions.sv    Group start, lanes, interval writes, lookup latency
 // ----------------------------------------------------------------------------
 
 module lsdm_part_assertions
@@ -18,6 +18,12 @@ module lsdm_part_assertions
   input logic [CONTEXT_BITS-1:0]        store_context,
   input logic [CONTEXTS-1:0][3:0]       slot_words,
   input logic [CONTEXTS-1:0][3:0]       free_count,
+  input logic                           interval_grant,
+  input logic                           config_write,
+  input logic                           lookup_busy,
+  input logic                           buffer_busy,
+  input logic [CONTEXTS-1:0]            store_busy,
+  input logic                           step_busy,
   // Stage 1 of each lane takes a payload byte
   input logic [LANES-1:0]               byte_taken
 );
@@ -99,6 +105,17 @@ module lsdm_part_assertions
   end
 
   // ==========================================================================
+  // Interval table
+  // ==========================================================================
+
+  // No entry changes while a block waits in a slot or a store or its group
+  // runs
+  part_interval_write_idle: assert property (
+    @(posedge dsp_clk) disable iff (reset || !reset_seen)
+    interval_grant && config_write |-> !(lookup_busy || buffer_busy || store_busy != '0 || step_busy))
+    else $error("ASSERTION part_interval_write_idle: interval entry written while the partition holds a block");
+
+  // ==========================================================================
   // Lookup latency
   // ==========================================================================
 
@@ -116,26 +133,32 @@ module lsdm_part_assertions
   lookup_latency: assert property (
     @(posedge dsp_clk) disable iff (reset || !reset_seen)
     blk_lookup == first_history[LOOKUP_LATENCY-1])
-    else $error("ASSERTION lookup_latency: blk_lookup is %b where a first word %0d cycles earlier gives %b",
-                blk_lookup, LOOKUP_LATENCY, first_history[LOOKUP_LATENCY-1]);
+    else $error("ASSERTION lookup_latency: context load not %0d cycles after the first word at the port",
+                LOOKUP_LATENCY);
 
 endmodule
 
 bind lsdm_part lsdm_part_assertions u_assertions (
-  .dsp_clk       (dsp_clk),
-  .reset         (reset),
-  .blk_valid     (blk_valid),
-  .blk_first     (blk_first),
-  .blk_lookup    (blk_lookup),
-  .group_start   (group_start),
-  .first_step    (first_step),
-  .load          (load),
-  .tick          (tick),
-  .store_write   (store_write),
-  .store_context (store_context),
-  .slot_words    (slot_words),
-  .free_count    (free_count),
-  .byte_taken    ({g_lane[2].u_lane.refill_byte != g_lane[2].u_lane.stage1_byte,
-                  g_lane[1].u_lane.refill_byte != g_lane[1].u_lane.stage1_byte,
-                  g_lane[0].u_lane.refill_byte != g_lane[0].u_lane.stage1_byte})
+  .dsp_clk        (dsp_clk),
+  .reset          (reset),
+  .blk_valid      (blk_valid),
+  .blk_first      (blk_first),
+  .blk_lookup     (blk_lookup),
+  .group_start    (group_start),
+  .first_step     (first_step),
+  .load           (load),
+  .tick           (tick),
+  .store_write    (store_write),
+  .store_context  (store_context),
+  .slot_words     (slot_words),
+  .free_count     (free_count),
+  .interval_grant (interval_grant),
+  .config_write   (config_write),
+  .lookup_busy    (lookup_busy),
+  .buffer_busy    (buffer_busy),
+  .store_busy     (store_busy),
+  .step_busy      (step_busy),
+  .byte_taken     ({g_lane[2].u_lane.refill_byte != g_lane[2].u_lane.stage1_byte,
+                   g_lane[1].u_lane.refill_byte != g_lane[1].u_lane.stage1_byte,
+                   g_lane[0].u_lane.refill_byte != g_lane[0].u_lane.stage1_byte})
 );

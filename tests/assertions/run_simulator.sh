@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_simulator.sh    Bench runs with the assertions in the simulator
+# ----------------------------------------------------------------------------
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root" || exit 1
+
+work=${1:?usage: run_simulator.sh WORK [PATTERN]}
+pattern=${2:-}
+faults=$(dirname "$work")/faults
+mkdir -p "$work/logs"
+
+if [ -z "${SIMULATOR:-}" ]; then
+  echo "run_simulator: SIMULATOR is not set"
+  exit 2
+fi
+
+# Runs, one plusargs line each, as in the design files
+runs=(
+  "+test=basic +seed=1"
+  "+test=basic +seed=7"
+  "+test=workload"
+  "+test=stalls +seed=3"
+  "+test=modeswitch +seed=4"
+  "+test=resets +seed=5"
+  "+test=resets +seed=6 +rounds=3"
+  "+test=registers +seed=11"
+  "+test=backpressure +seed=12"
+  "+test=reset_window +seed=13"
+)
+
+rtl_sources() {
+  local folder=$1
+  echo "$folder/lsdm_pkg.sv"
+  for file in "$folder"/*.sv "$folder"/macros/*.sv; do
+    [ "$file" = "$folder/lsdm_pkg.sv" ] || echo "$file"
+  done
+  ls tb/cells/*.sv tb/lsdm_tb.sv tb/assertions/*.sv
+}
+
+# $1 log name, $2 plusargs, rest the sources
+simulate() {
+  local name=$1 plusargs=$2
+  shift 2
+  local start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 900 $SIMULATOR "$@" $plusargs +period_ns=0.941 > "$work/logs/$name.log" 2>&1
+  status=$?
+  seconds=$((SECONDS - start))
+}
+
+# Bad case: a planted fault of the fault run, which the simulator must stop
+# on its own assertion
+bad_fault=lookup_latency
+bad_number=$(python3 -c 'import sys; sys.path.insert(0, "tests/assertions"); import run_faults; \
+  print([fault.assertion for fault in run_faults.FAULTS].index(sys.argv[1]))' "$bad_fault")
+if [ ! -f "$faults/lsdm_faults.sv" ]; then
+  echo "run_simulator: no planted copy in $faults, run the fault run first"
+  exit 2
+fi
+mapfile -t sources < <(rtl_sources "$faults/rtl")
+simulate "fault_$bad_fault" "+fault=$bad_number +test=basic +seed=1" \
+  "$faults/lsdm_faults.sv" "${sources[@]}"
+first=$(grep -o -m 1 "ASSERTION [a-z_]*" "$work/logs/fault_$bad_fault.log" | cut -d' ' -f2)
+if [ $status -eq 0 ] || [ "$first" != "$bad_fault" ]; then
+  tail -n 20 "$work/logs/fault_$bad_fault.log"
+  echo "run_simulator: the planted fault of $bad_fault was not caught by it (exit $status, first ${first:-none})"
+  exit 1
+fi
+printf "%-7s %-30s %5d s  planted fault, exit %d\n" CAUGHT "$bad_fault" "$seconds" "$status"
+
+# Clean RTL
+mapfile -t sources < <(rtl_sources rtl)
+passed=0
+failed=0
+for plusargs in "${runs[@]}"; do
+  if [ -n "$pattern" ] && [[ "$plusargs" != *"$pattern"* ]]; then
+    continue
+  fi
+  name=$(echo "${plusargs#+}" | sed 's/ +/,/g')
+  simulate "$name" "$plusargs" "${sources[@]}"
+  log=$work/logs/$name.log
+  if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q -e "BENCH FAIL" -e "ASSERTION " "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf "%-7s %-30s %5d s  %s\n" "$verdict" "$name" "$seconds" \
+    "$(grep -h -m 1 -e "BENCH FAIL" -e "ASSERTION " "$log" | head -n 1)"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
