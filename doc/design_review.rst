@@ -44,6 +44,7 @@ that covers it.
        The splitter starts a block only against a free slot
        (specification 2.3, 2.5).
      - Bench cases ``smallk`` (k = 0) and long back-pressure runs.
+       Assertions ``splitter_slot_credits`` and ``lookup_slot_credits``.
    * - R3
      - Mode A runs, a block cut with A's k waits for a credit, the host
        selects B and rewrites row {A, 5}. The waiting block reads the new
@@ -54,7 +55,8 @@ that covers it.
        that is active or in flight, and interval writes while enabled, busy
        or in flight, are refused and flagged (interface 2.3).
      - Bench runs with a mode switch under back-pressure and an interval
-       write during a stall.
+       write during a stall. Assertions ``control_row_write_idle``,
+       ``control_interval_write_idle`` and ``part_interval_write_idle``.
    * - R4
      - The staging queue drains the group's last words until about 16
        cycles after the last step, so a swap at the group end collides with
@@ -63,7 +65,8 @@ that covers it.
      - The swap is the cycle after the queue writes the group's last word
        (specification 4.2).
      - Fixed-latency probe, and the testbench's check of every output beat,
-       which a bank read and written in one cycle would corrupt.
+       which a bank read and written in one cycle would corrupt. Assertions
+       ``reorder_bank_unread`` and ``swap_latency``.
    * - R5
      - A header cycle plus ceil(k/64) words a block costs 9 cycles at
        k = 457 against 8, and an 8-word bit store delays the next group.
@@ -142,6 +145,8 @@ specification before the RTL was written.
        (23.43 with eight words), while the top-rate mode keeps 24.00. A
        tenth word removes the shortfall (change C3).
      - Bench run with long ``fec_valid`` gaps, model bit-store estimate.
+       Assertions ``group_start_blocks_whole`` and
+       ``lane_within_stored_bits``.
    * - S3
      - ``map_ready`` stays low after a swap. The next group ends, the swap
        follows and the following group overwrites the unread bank, or the
@@ -149,7 +154,8 @@ specification before the RTL was written.
      - high
      - A group starts only when the bank that it will write holds no unread
        word (specification 4.1).
-     - Bench run with long ``map_ready`` back-pressure.
+     - Bench run with long ``map_ready`` back-pressure. Assertion
+       ``reorder_bank_unread``.
    * - S4
      - The splitter has sampled mode 0 and looked up k, waiting for a free
        slot. The host selects mode 1, sees mode 0 drained and rewrites row
@@ -160,7 +166,7 @@ specification before the RTL was written.
        its mode until its lookup, for refusals and for ``STATUS``
        (interface 2.3).
      - Bench run that switches mode under back-pressure and rewrites the
-       old mode at once.
+       old mode at once. Assertion ``control_row_write_idle``.
    * - S5
      - ``dsp_rst_n`` is asserted alone during a table write. Acknowledging
        reports a lost write, and returning to idle hangs a host that holds
@@ -217,6 +223,7 @@ not yet been reviewed by readers outside the design work.
      - The bit store has ten words a context (specification 2.6). The model
        check holds every mode to the full rate.
      - Model check ``bit store``, partition synthesis and layout.
+       Assertion ``store_word_space``.
 
 4 Review of the changes
 =======================
@@ -269,3 +276,21 @@ their answers are listed below.
        orientation, origin and scan port range.
      - Floorplan check of partition rows, scan shift check.
 
+5 Assertions without a finding
+==============================
+
+The protocol assertions of the testbench are bound to the RTL modules in
+every RTL run of the bench. Most of them are named above beside the finding
+that they cover. The assertions below cover no finding. They hold each
+credit counter to its depth and the lookup latency to the specification,
+section 5.
+
+==============================  ==============================================
+Assertion                       Invariant
+==============================  ==============================================
+``splitter_word_credits``       no partition has more than 8 word credits
+``buffer_word_credits``         the input buffer holds at most 8 words
+``assembler_output_credits``    at most 10 output credits are free
+``reorder_output_credits``      a partition holds at most 10 output credits
+``lookup_latency``              a context load 4 cycles after its first word
+==============================  ==============================================
