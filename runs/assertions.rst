@@ -1,0 +1,198 @@
+.. ---------------------------------------------------------------------------
+.. assertions.rst    Protocol assertions and their planted faults
+.. ---------------------------------------------------------------------------
+
+=====================
+Protocol assertions
+=====================
+
+1 Assertions
+============
+
+The protocol invariants are SystemVerilog assertions in ``tb/assertions/``,
+one module for each RTL module that they watch, bound to that module type.
+The RTL is unchanged. Every check is held off while the module's reset is
+asserted and until a first reset of four cycles or more has ended. Several
+modules keep shadow counts of their own (blocks in flight, words stored,
+words of the running block, unread banks), so that a check does not rest on
+the counter that it judges. The assertions are listed below.
+
+================================================  =================================================================  ================================================================
+Assertion                                         Bound to                                                           Invariant
+================================================  =================================================================  ================================================================
+``splitter_word_credits``                         ``lsdm_splitter``                                                  word credits of each partition at most 8
+``splitter_slot_credits``                         ``lsdm_splitter``                                                  blocks started against a partition's slots within 0 to 12
+``assembler_output_credits``                      ``lsdm_assembler``                                                 free output credits at most 10
+``buffer_word_credits``                           input buffer                                                       words in the partition's input buffer at most 8
+``store_word_space``                              ``lsdm_bit_store``                                                 words in a context's bit store at most 10
+``lookup_slot_credits``                           ``lsdm_lookup``                                                    a pending slot is loaded only when empty
+``reorder_output_credits``                        ``lsdm_reorder``                                                   output credits held by a partition at most 10
+``reorder_bank_unread``                           ``lsdm_reorder``                                                   no bank written while it holds an unread group or is read
+``group_start_blocks_whole``                      ``lsdm_part``                                                      at a group start every context holds its whole block
+``lane_within_stored_bits``                       ``lsdm_part``                                                      a lane reads and frees only stored words of its own block
+``control_row_write_idle``                        ``lsdm_control``                                                   no row accepted for the active mode or one with blocks in flight
+``control_interval_write_idle`` ``lsdm_control``  no interval entry accepted while enabled or with blocks in flight
+``part_interval_write_idle``                      ``lsdm_part``                                                      no interval entry written while a block is held or a group runs
+``lookup_latency``                                ``lsdm_part``                                                      context load exactly 4 cycles after the first word at the port
+``swap_latency``                                  ``lsdm_top``                                                       first beat on ``map_data`` exactly 6 cycles after a swap
+================================================  =================================================================  ================================================================
+
+``swap_latency`` is judged on swaps where the partition holds an output
+credit, ``map_ready`` is high and no earlier word is anywhere between the
+reorder banks and ``map_data``, the case that the specification, section 5,
+defines. It reads the partitions' reorder state through the bind's port
+list.
+
+2 Where they run
+================
+
+The assertions name internal signals, so they join only RTL runs.
+
+=============================  ===================================================================
+Run                            Assertions
+=============================  ===================================================================
+``make bench``                 compiled in, all ten runs
+``make assertions`` (CI step)  planted faults, then ``make bench``, then the simulator
+Sign-off, both levels          an ``[[extra_bench]]`` of ``lsdm_tb`` with the ten runs, on the RTL
+Sign-off gate simulation       not compiled in (netlists)
+=============================  ===================================================================
+
+The sign-off runs an extra bench in its coverage and mutant checks and not
+in its bench check, which runs ``lsdm_tb`` alone.
+
+3 Runs
+======
+
+The runs below were made on commit 027bf59, whose RTL, bench, assertions
+and scripts are those of this record, with three build jobs on a machine
+shared with other work, so the times are rough.
+
+============================================  ===========  ===============================
+Run                                           Time         Result
+============================================  ===========  ===============================
+``make assertions``, planted faults           389 s        15 of 15 caught, build 356 s
+``make assertions``, bench with assertions    about 5 min  10 of 10 pass, runs 31.5 s
+``make assertions``, simulator                25 s         bad case caught, 10 of 10 pass
+Sign-off of the top, ``--only design,bench``  347 s        design 14 of 14, bench 14 of 14
+Sign-off of the top, ``--only coverage``      683 s        3 of 3 items pass
+============================================  ===========  ===============================
+
+The whole of ``make assertions`` took about 14 minutes, most of it the two
+Verilator builds, and it runs as one CI step.
+
+In the sign-off's coverage run the extra bench built with all nine
+assertion files, and each of its ten runs ended with BENCH PASS and no
+failed assertion. Lines and branches stay at 100%. The partition's sign-off
+configuration got the same extra bench, which ``signoff validate`` accepts,
+but no check of the partition was run with it. The mutants check was not
+run at either level.
+
+The ten runs took 31.5 s with the assertions, against 33.3 s for the same
+runs built without them earlier on the same machine, so the assertions cost
+little simulation time. The sign-off's bench check noted 51 s for the ten
+runs of the design's own bench, over its 40 s guide, on the loaded machine.
+The design check passed with the assertion files in the configuration, and
+the bench check does not build them.
+
+With ``+assertion_counts`` the top's bench prints how many swaps
+``swap_latency`` judged: 5 in ``basic`` seed 1, 5 in ``workload``, 19 in
+``stalls`` and 4 in ``backpressure``.
+
+4 Planted faults
+================
+
+``tests/assertions/run_faults.py`` copies ``rtl/`` into the build folder and
+plants fifteen faults, one for each assertion. Each fault is a small edit
+behind a select that only its own run turns on (``+fault=N``), so that one
+build serves every fault. The copy with no fault selected must first pass a
+bench run with no failed assertion. A fault counts as caught when its run
+fails on its own assertion first and on no other. The faults and their
+runs are listed below.
+
+========================================================================================  ===========================================================  ==================
+Assertion                                                                                 Planted fault                                                Bench run
+========================================================================================  ===========================================================  ==================
+``splitter_word_credits``                                                                 the splitter starts with nine word credits                   basic, seed 1
+``splitter_slot_credits``                                                                 the splitter starts a block without a free slot              stalls, seed 3
+``assembler_output_credits``                                                              a slot is freed when a word leaves and a credit goes out     basic, seed 1
+``buffer_word_credits``                                                                   the input buffer returns a credit when a word arrives        workload
+``store_word_space``                                                                      the bit store takes an eleventh word                         workload
+``lookup_slot_credits``                                                                   a lookup of context 1 also loads the slot of context 0       basic, seed 1
+``reorder_output_credits``                                                                the reorder keeps the credit of each word it reads           basic, seed 1
+``reorder_bank_unread``                                                                   the reorder reports a bank ready while one waits to swap     modeswitch, seed 4
+``group_start_blocks_whole``                                                              a group starts on loaded slots without the whole payload     stalls, seed 3
+``lane_within_stored_bits``                                                               a lane reads on past the last word of its block              basic, seed 1
+``control_row_write_idle``                                                                a row is accepted for a mode with blocks in flight           modeswitch, seed 4
+``control_interval_write_idle`` an interval entry is accepted while enabled or in flight  registers, seed 11
+``part_interval_write_idle``                                                              an interval entry is accepted while a partition is busy      modeswitch, seed 4
+``lookup_latency``                                                                        the lookup reports its load one cycle early                  basic, seed 1
+``swap_latency``                                                                          the assembler queues every word, one cycle more to map_data  basic, seed 1
+========================================================================================  ===========================================================  ==================
+
+The fault run ended as follows.
+
+::
+
+   build 356 s
+   PASS   no fault                          5.1 s  +test=basic +seed=1
+   CAUGHT splitter_word_credits             0.0 s  +test=basic +seed=1           splitter starts with nine word credits
+   CAUGHT splitter_slot_credits             3.1 s  +test=stalls +seed=3          splitter starts a block without a free slot
+   CAUGHT assembler_output_credits          2.0 s  +test=basic +seed=1           assembler frees a slot when a word leaves and a credit goes out together
+   CAUGHT buffer_word_credits               1.5 s  +test=workload                input buffer returns a credit when a word arrives
+   CAUGHT store_word_space                  1.3 s  +test=workload                bit store takes an eleventh word
+   CAUGHT lookup_slot_credits               1.9 s  +test=basic +seed=1           lookup of context 1 also loads the slot of context 0
+   CAUGHT reorder_output_credits            1.9 s  +test=basic +seed=1           reorder keeps the credit of each word it reads
+   CAUGHT reorder_bank_unread               1.9 s  +test=modeswitch +seed=4      reorder reports a bank ready while the next one waits to swap
+   CAUGHT group_start_blocks_whole          1.8 s  +test=stalls +seed=3          group starts on loaded slots without the whole payload
+   CAUGHT lane_within_stored_bits           1.8 s  +test=basic +seed=1           lane reads past the last word of its block
+   CAUGHT control_row_write_idle            1.8 s  +test=modeswitch +seed=4      control accepts a row of a mode with blocks in flight
+   CAUGHT control_interval_write_idle       1.3 s  +test=registers +seed=11      control accepts an interval entry while enabled or with blocks in flight
+   CAUGHT part_interval_write_idle          2.8 s  +test=modeswitch +seed=4      control accepts an interval entry while a partition is busy
+   CAUGHT lookup_latency                    1.8 s  +test=basic +seed=1           lookup reports its load one cycle early
+   CAUGHT swap_latency                      2.4 s  +test=basic +seed=1           assembler queues every word, one cycle more to map_data
+   faults took 389 s with the build
+   run_faults: every fault caught by its own assertion
+
+The first choices of bench run missed five faults. A fault that no run
+reaches passes, so each was moved to the run that reaches it (stalls for
+the slot credits, workload for the buffer and the bit store, modeswitch for
+the unread bank, registers for the control's interval refusal). The first
+slot check compared the lookup's context code and not the slot's write
+enable, so a decode fault passed it, and the first lane check judged only
+the words that a lane frees, so a lane that read a few bytes past its block
+passed it. Both now watch the RTL's own enables through the bind's port
+list. The first assembler fault, eleven credits from reset, was spent in
+the first cycle after reset, before the checks then started, so the checks
+now start in that cycle. An interval write check in the step saw no write in any run, because
+the control refuses every write while a partition holds a block. It was
+replaced by ``part_interval_write_idle``, which counts held blocks as well.
+
+5 Limits
+========
+
+* Verilator stops at the first failed assertion, so each fault run ends
+  there. Run on with a raised error limit, twelve faults fire their own
+  assertion alone. ``splitter_slot_credits`` is then followed by
+  ``lookup_slot_credits`` and ``group_start_blocks_whole``, and
+  ``assembler_output_credits`` by ``reorder_output_credits``, because the
+  extra block or credit reaches the partition later.
+* Verilator 5.046 refuses repetition (``[*N]``) and sequences after ``|->``,
+  so both latencies are Boolean properties over history registers.
+* ``lookup_latency`` takes ``blk_lookup``, which the lookup raises in the
+  first cycle in which the slot holds the entry, as the load. Its fault
+  moves that report, because a load one cycle earlier in the copy also
+  loads a stale context and fires ``lookup_slot_credits`` first.
+* ``lane_within_stored_bits`` judges a read by its word. It compares the
+  byte pointer of each lane's stage 1 with shadow counts of the block's
+  words, taken from the slot at the load, and of the store's words, and
+  does not read the store's pointers.
+* ``part_interval_write_idle`` counts the pending slots, input buffer, bit
+  stores and step. The gather and reorder stages, which never read the
+  interval table, are left out.
+* The depth of 10 output credits is a constant in two assertion modules,
+  because the assembler's slot count is a local parameter that a bind
+  cannot read.
+* A reset counts once it has been high for four cycles, because a random
+  start state can pulse the synchronized resets for fewer.
+* The sign-off runs the extra bench in coverage and mutants, which adds
+  ten runs to each. The mutants check was not run with it.
