@@ -67,25 +67,24 @@ The runs below were made on commit 027bf59, whose RTL, bench, assertions
 and scripts are those of this record, with three build jobs on a machine
 shared with other work, so the times are rough.
 
-============================================  ===========  ===============================
-Run                                           Time         Result
-============================================  ===========  ===============================
-``make assertions``, planted faults           389 s        15 of 15 caught, build 356 s
-``make assertions``, bench with assertions    about 5 min  10 of 10 pass, runs 31.5 s
-``make assertions``, simulator                25 s         bad case caught, 10 of 10 pass
-Sign-off of the top, ``--only design,bench``  347 s        design 14 of 14, bench 14 of 14
-Sign-off of the top, ``--only coverage``      683 s        3 of 3 items pass
-============================================  ===========  ===============================
+==============================================  ===========  ===============================
+Run                                             Time         Result
+==============================================  ===========  ===============================
+``make assertions``, planted faults             389 s        15 of 15 caught, build 356 s
+``make assertions``, bench with assertions      about 5 min  10 of 10 pass, runs 31.5 s
+``make assertions``, simulator                  25 s         bad case caught, 10 of 10 pass
+Sign-off of the top, ``--only design,bench``    347 s        design 14 of 14, bench 14 of 14
+Sign-off of the top, ``--only coverage``        683 s        3 of 3 items pass
+Sign-off of the partition, ``--only coverage``  676 s        3 of 3 items pass
+==============================================  ===========  ===============================
 
 The whole of ``make assertions`` took about 14 minutes, most of it the two
 Verilator builds, and it runs as one CI step.
 
-In the sign-off's coverage run the extra bench built with all nine
+In the coverage runs of both levels the extra bench built with all nine
 assertion files, and each of its ten runs ended with BENCH PASS and no
-failed assertion. Lines and branches stay at 100%. The partition's sign-off
-configuration got the same extra bench, which ``signoff validate`` accepts,
-but no check of the partition was run with it. The mutants check was not
-run at either level.
+failed assertion. Lines and branches stay at 100%. The mutants check was
+not run at either level.
 
 The ten runs took 31.5 s with the assertions, against 33.3 s for the same
 runs built without them earlier on the same machine, so the assertions cost
