@@ -17,8 +17,9 @@ mkdir -p "$LOGS"
 # runs at the make files' TOOL_THREADS (4), which its results depend on, so it
 # is never raised here. Each function run gets 5 cores: it compiles its mutant
 # bench for about nine minutes, mostly on one core, while the layout lane runs,
-# and its mutants then take the cores that the layout lane has left. That is
-# 14 cores at most by count and about 12 in use.
+# and its mutants then take the cores that the layout lane has left. The
+# assertion lane takes two more, mostly for one compile. That is 16 cores at
+# most by count and about 13 in use.
 FUNCTION_JOBS=${FUNCTION_JOBS:-5}
 
 # =============================================================================
@@ -130,6 +131,19 @@ build_lane() {
 }
 
 start_lane build build_lane
+
+# =============================================================================
+# Protocol assertions
+# =============================================================================
+
+# The planted faults and the bench runs with the assertions bound take about
+# 14 minutes, mostly one long compile, and share no stamps with the layout,
+# so they run in a lane of their own on two cores.
+assertion_lane() {
+  step assertions        make BUILD="$BUILD" ASSERTION_JOBS=2 assertions
+}
+
+start_lane assertions assertion_lane
 
 # =============================================================================
 # Verdict
