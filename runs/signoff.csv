@@ -2,32 +2,32 @@ name,figure,value
 lsdm_part,bench_amps_per_cycle,24
 lsdm_part,bench_cycles,26437
 lsdm_part,bench_lanes,3
-lsdm_part,cell_area_um2,7327.05
+lsdm_part,cell_area_um2,7251.26
 lsdm_part,core_area_um2,15676.4
 lsdm_part,die_area_um2,16777.5
 lsdm_part,excepted_endpoints,0
 lsdm_part,exceptions,2
-lsdm_part,hold_slack_ns,0.009942
+lsdm_part,hold_slack_ns,0.009794
 lsdm_part,period_ns,0.941
-lsdm_part,power_mw,30.0362
-lsdm_part,setup_slack_ns,0.037914
+lsdm_part,power_mw,29.7458
+lsdm_part,setup_slack_ns,0.036761
 lsdm_part,synth_cells,30341
 lsdm_part,timed_endpoints,48384
-lsdm_part,wire_length_um,251188
+lsdm_part,wire_length_um,249098
 lsdm_top,amps_per_lane_cycle,8
 lsdm_top,bench_amps_per_cycle,24
 lsdm_top,bench_cycles,26437
 lsdm_top,bench_lanes,3
-lsdm_top,cell_area_um2,3196.84
-lsdm_top,core_area_um2,28351
+lsdm_top,cell_area_um2,3167.84
+lsdm_top,core_area_um2,100461
 lsdm_top,die_area_um2,178846
 lsdm_top,excepted_endpoints,688
 lsdm_top,exceptions,14
-lsdm_top,hold_slack_ns,0.013174
+lsdm_top,hold_slack_ns,0.012491
 lsdm_top,max_delays_ns,0.941
 lsdm_top,period_ns,0.941
 lsdm_top,power_mw,243.421
-lsdm_top,setup_slack_ns,0.069556
-lsdm_top,synth_cells,10952
+lsdm_top,setup_slack_ns,0.024976
+lsdm_top,synth_cells,10909
 lsdm_top,timed_endpoints,21786
-lsdm_top,wire_length_um,442270
+lsdm_top,wire_length_um,444944
