@@ -14,7 +14,7 @@ TOP_PINS     := $(TOP_VIEWS)/lsdm_top.pins.csv
 PART_PINS    := $(PART_DIR)/lsdm_part.pins.csv
 
 # Run whose build the committed tables describe
-PIN_ORDER_RUN ?= make_signoff
+PIN_ORDER_RUN ?= release
 
 # The tables are numbered under section 2 of the integration notes, which
 # includes them.
