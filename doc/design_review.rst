@@ -280,7 +280,7 @@ their answers are listed below.
 ==============================
 
 The protocol assertions of the testbench are bound to the RTL modules in
-every RTL run of the bench. Most of them are named above beside the finding
+the RTL runs of ``make bench`` and ``make assertions``. Most of them are named above beside the finding
 that they cover. The assertions below cover no finding. They hold each
 credit counter to its depth and the lookup latency to the specification,
 section 5.

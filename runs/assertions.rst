@@ -53,12 +53,17 @@ Run                            Assertions
 =============================  ===================================================================
 ``make bench``                 compiled in, all ten runs
 ``make assertions`` (CI step)  planted faults, then ``make bench``, then the simulator
-Sign-off, both levels          an ``[[extra_bench]]`` of ``lsdm_tb`` with the ten runs, on the RTL
+Sign-off, both levels          not compiled in (see below)
 Sign-off gate simulation       not compiled in (netlists)
 =============================  ===================================================================
 
-The sign-off runs an extra bench in its coverage and mutant checks and not
-in its bench check, which runs ``lsdm_tb`` alone.
+The sign-off's mutant check builds every extra bench on the RTL as
+synthesis reads it, flattened, where the scopes that the binds name do not
+exist. An extra bench with the assertions therefore stopped the mutant
+check of both levels ("Can't find definition of scope/variable:
+'u_assembler'", CI on commit add6e0b), and was taken out of both sign-off
+configurations. The assertions run in ``make bench`` and in CI's
+``assertions`` step.
 
 3 Runs
 ======

@@ -80,34 +80,3 @@ reason = "the layout swaps the flops for scan flops and stitches the chains, and
 top      = "lsdm_part_lookup_tb"
 files    = ["tb/lsdm_part_lookup_tb.sv"]
 plusargs = ["+test=lookup_mode"]
-
-# The protocol assertions bind to RTL modules and name their internal
-# signals, so they join the top's bench here, on the RTL, and never the
-# netlist runs.
-[[extra_bench]]
-top      = "lsdm_tb"
-files    = [
-  "rtl/lsdm_sync.sv",
-  "rtl/lsdm_reset.sv",
-  "rtl/lsdm_reg_port.sv",
-  "rtl/lsdm_control.sv",
-  "rtl/lsdm_splitter_counts.sv",
-  "rtl/lsdm_splitter.sv",
-  "rtl/lsdm_spine_row.sv",
-  "rtl/lsdm_assembler.sv",
-  "rtl/lsdm_top.sv",
-  "tb/lsdm_tb.sv",
-  "tb/assertions/*.sv"
-]
-plusargs = [
-  "+test=basic +seed=1",
-  "+test=basic +seed=7",
-  "+test=workload",
-  "+test=stalls +seed=3",
-  "+test=modeswitch +seed=4",
-  "+test=resets +seed=5",
-  "+test=resets +seed=6 +rounds=3",
-  "+test=registers +seed=11",
-  "+test=backpressure +seed=12",
-  "+test=reset_window +seed=13"
-]

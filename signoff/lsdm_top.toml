@@ -113,21 +113,3 @@ reason = "the layout swaps the flops for scan flops and stitches the chains, and
 # -----------------------------------------------------------------------------
 # Benches
 # -----------------------------------------------------------------------------
-
-# The protocol assertions bind to RTL modules and name their internal
-# signals, so they join the bench here, on the RTL, and never the netlist runs.
-[[extra_bench]]
-top      = "lsdm_tb"
-files    = ["tb/lsdm_tb.sv", "tb/assertions/*.sv"]
-plusargs = [
-  "+test=basic +seed=1",
-  "+test=basic +seed=7",
-  "+test=workload",
-  "+test=stalls +seed=3",
-  "+test=modeswitch +seed=4",
-  "+test=resets +seed=5",
-  "+test=resets +seed=6 +rounds=3",
-  "+test=registers +seed=11",
-  "+test=backpressure +seed=12",
-  "+test=reset_window +seed=13"
-]
