@@ -122,3 +122,31 @@ on the same net comes later. A clock given separate rise and fall limits is
 held to the lower one on both edges. The flat top reads each partition from
 its final netlist and the partition alone from its final database. The whole
 ``make signoff`` was not run with the new check.
+
+7 Run on the new clock entry
+============================
+
+The top was then laid out with its tree roots at the foot of the middle
+channel and a buffer on each root net halfway up it (run ``clock_tree``).
+``make clock-slew`` on the build of commit 3f2f9d4, the layout that run
+``release`` rebuilt, gave the figures below. Func and shift gave the same
+figures, and no pin is over the limit. The partition alone reads 14,644
+clock pins and the flat top 123,424.
+
+===========  =======  ==========  ==================================================
+Level        Corner   Slew (ps)   Worst pin
+===========  =======  ==========  ==================================================
+lsdm_part    SS       61.7        clkbuf_macro_4/A
+lsdm_part    TT       45.5        clkbuf_leaf_31_dsp_clk/A
+lsdm_part    FF       39.0        clkbuf_leaf_31_dsp_clk/A
+lsdm_top     SS       62.6        clkbuf_leaf_28_dsp_clk/A
+lsdm_top     TT       50.4        clkbuf_leaf_28_dsp_clk/A
+lsdm_top     FF       45.4        clkbuf_leaf_28_dsp_clk/A
+partitions   SS       61.7        g_part[0].u_part/clkbuf_macro_4/A
+partitions   TT       45.5        g_part[0].u_part/clkbuf_leaf_31_dsp_clk/A
+partitions   FF       39.0        g_part[1].u_part/clkbuf_leaf_31_dsp_clk/A
+===========  =======  ==========  ==================================================
+
+::
+
+   clock slew: PASS
