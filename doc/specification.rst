@@ -56,6 +56,11 @@ mutant is caught, and both levels are routed to GDS. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review item or a failing
 test, which its commit message names.
 
+The outline is frozen with the RTL. The partition's die is 133.92 x
+125.28 um (16,777 um2) and the block's 574.99 x 311.04 um (178,846 um2)
+(section 8), against limits of 16,800 um2 and 179,000 um2 on the die area
+that sign-off checks as goals at each level.
+
 2 Data flow
 ===========
 
