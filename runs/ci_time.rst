@@ -1,0 +1,65 @@
+.. ---------------------------------------------------------------------------
+.. ci_time.rst    Run record: CI in lanes side by side
+.. ---------------------------------------------------------------------------
+
+==========================
+Run ci_time: CI lanes
+==========================
+
+1 Change
+========
+
+CI ran its steps one after another and took 38 to 57 minutes, against an
+aim of 20. The two function runs (lock, design, bench, coverage and mutants
+of each level) were most of it, and each spends about nine minutes
+compiling its mutant bench on one core. CI now runs four lanes side by
+side: the function checks of each level at five cores, the layout steps in
+order at the layout's own four threads, and the protocol assertions with
+their planted faults. The lock, the model and its cases run first, since
+every bench reads the cases. No step was dropped, and the placed
+partition's netlist is now proved equal to the RTL as well.
+
+2 Runs
+======
+
+Each run below was made on a fresh clone with an empty build folder and an
+empty home folder, with ``bash .ci/run``.
+
+==========  ===============================  =======  =========  ================
+Commit      Conditions                       Steps    Result     Time
+==========  ===============================  =======  =========  ================
+978aa14     one after another, sign-off      14       all pass   about 57 min
+            run beside it
+e655035     three lanes, other jobs beside   14       all pass   19 min 10 s
+add6e0b     four lanes, release run beside   15       2 failed   about 14 min
+dcbecf5     four lanes, release run beside   15       all pass   18 min 22 s
+==========  ===============================  =======  =========  ================
+
+On commit add6e0b the function checks of both levels failed, because the
+sign-off's mutant check could not build the assertion bench that both
+sign-off configurations then listed:
+
+::
+
+   ERROR mutants      0 of 1 items passed, 803 s
+         error run: the bench does not build: %Error: tb/assertions/lsdm_top_assertions.sv:113:21:
+         Can't find definition of scope/variable: 'u_assembler'
+
+That bench was taken out of the sign-off configurations (commit dcbecf5),
+and the assertions run in CI's own ``assertions`` step.
+
+The step times of the last run are listed below, in seconds. The top's
+function checks set CI's time.
+
+======================  ======  ======================  ======
+Step                    Time    Step                    Time
+======================  ======  ======================  ======
+lock                    2       early_part              332
+model                   38      early_top               90
+cases_current           1       placement               55
+fixed_latencies         33      floorplan_targets       24
+synthesis               20      no_256x64               8
+global_place            30      assertions              840
+equivalence             127     part_function           918
+                                top_function            1,061
+======================  ======  ======================  ======
