@@ -62,19 +62,139 @@ setup and hold. A check of setup or hold at another corner must use
 2 Placement in the chip
 =======================
 
-The block's pins lie on three edges (interface specification, section 1):
-the input stream on the west edge toward the FEC encoder, the amplitude
-stream on the east edge toward the mapper, and the register port, clocks,
-resets and scan on the south edge. The block routes on M1 to M7 and leaves
-every third M7 track over its whole outline free for the chip's host buses.
-M8 and M9 carry its supply mesh, and the chip's power grid joins it there.
+The block is a rectangle of 574.99 x 311.04 um, the outline frozen with the
+RTL (specification, section 8.2). Its pins lie on three edges (interface
+specification, section 1): the input stream on the west edge toward the FEC
+encoder, the amplitude stream on the east edge toward the mapper, and the
+register port, clocks, resets and scan on the south edge. The order of every
+pin is given in section 2.1 below, and ``make pin-order`` writes it as
+``build/views/lsdm_top/lsdm_top.pins.csv``, with the columns edge, order,
+pin, direction, layer, x, y, width and depth (um).
+
+The block routes its signals on M1 to M7. Every third M7 track, counted from
+the first track of the block's M7 grid (a pitch of 0.192 um, 2,995 tracks),
+is left free over the whole outline for the chip's host buses. The block's
+abstract leaves exactly these tracks open, with 0.048 um kept clear on each
+side, and closes the rest of M1 to M8.
+
+The supply mesh is on M8 and M9, and its pins are the M9 straps. The values
+below are those of the top's power grid (specification, section 9).
+
+===========  ============  ===========  ==============================
+Layer        Width (um)    Pitch (um)   Use
+===========  ============  ===========  ==============================
+M9           1.6           21.6         supply pins, 27 straps a net
+M8           0.8           5.4          mesh under the pins
+M7           0.032         5.376        straps on unreserved tracks
+===========  ============  ===========  ==============================
+
+The chip's grid joins the block on the M9 straps. The static drop of the
+block was computed with each rail fed at the M9 straps (sign-off, power
+sources), so a chip grid that feeds fewer points adds its own drop.
 
 .. include:: pin_order.rst
 
-3 Clocks and resets
-===================
+3 Clocks
+========
 
 ``dsp_clk`` and ``reg_clk`` are asynchronous, and every crossing between
-them is inside the top. Both resets are asynchronous at the pins and must be
-held low for at least 32 ns (specification, section 7.2). The host reloads
-``CTRL`` after a ``dsp_clk`` reset, and the tables keep their contents.
+them is inside the top. Each clock pin is timed with a BUFx2 driving it, as
+every input is. The roots of both trees stand about 30 um from their pins,
+at the foot of the middle channel (specification, section 7.4), and every
+pin of both trees, the partitions' included, sees a transition of at most
+75 ps at every corner (run ``release``, check ``clock-slew``).
+
+The latencies below are the mean clock arrival at the registers, from the
+pin, in the functional mode. They are the figures that the port budgets
+count from, and they are written into the block's timing views. They rest
+on the partition's abstract view and on the SRAMs' typical view, so they are
+estimates (section 7).
+
+==========  =========  =========  =========
+Clock       SS (ps)    TT (ps)    FF (ps)
+==========  =========  =========  =========
+dsp_clk     618        438        336
+reg_clk     308        220        169
+==========  =========  =========  =========
+
+Inside a partition, ``dsp_clk`` reaches the registers 292 ps after the
+partition's pin at SS, 206 ps at TT and 157 ps at FF.
+
+4 Resets
+========
+
+Both resets are asynchronous at the pins, active low, and synchronized
+inside. Each must be held low for at least 32 ns, which is four ``reg_clk``
+and 34 ``dsp_clk`` cycles (specification, section 7.2). The host reloads
+``CTRL`` after a ``dsp_clk`` reset, and the tables keep their contents. No
+port accepts a transfer while the logic behind it is in reset.
+
+5 Fixed latencies
+=================
+
+Both fixed latencies are cycle-exact to the reference model. The latency
+probe and the assertions of the testbench's RTL runs check them.
+
+=============================================  ======  ========
+Latency                                        Cycles  Required
+=============================================  ======  ========
+Prefix at a partition to its context load      4       5 at most
+Buffer swap to first amplitude at map_data     6       8 at most
+=============================================  ======  ========
+
+6 Scan
+======
+
+Scan is full. The block has 100 chains, each in one clock domain, with one
+``scan_in`` and one ``scan_out`` bit each. Chains 0 to 95 are the
+partitions' (12 each, 984 or 985 flops), chains 96 to 98 the top's own on
+``dsp_clk`` and chain 99 the top's on ``reg_clk``, with at most 1,482
+flops. ``scan_en`` high shifts every chain and opens every clock gate. Shift
+is timed at 100 MHz on both clocks, with 4 ns outside each port. The kit's
+scan flops have an inverted output only, so a chain inverts its data at
+every flop, and the test program follows the chain lists that the layout
+writes (``reports/scan_chains.txt`` of each level).
+
+7 Power and estimates
+=====================
+
+The power of the sustained workload run, in which the block gives 24
+amplitudes a cycle, is listed below at TT (sign-off, run ``release``).
+
+==========================  ===============  ===============
+Figure                      Partition (mW)   Block (mW)
+==========================  ===============  ===============
+Total                       29.7             240.9
+Macros                      22.4 (SRAMs)     238.0 (partitions)
+Clock network               1.83             1.26 (top's own)
+Leakage                     0.70             0.02 (top's own)
+==========================  ===============  ===============
+
+The block's figure is the top's own power with each partition at the power
+of its own run. The static drop is 0.50% inside a partition and 1.73% in
+the top, 2.23% of the 3% together (check ``ir-split``).
+
+The SRAMs have one typical Liberty view. The constraints derate its delays
+by 10% (late 1.10, early 0.90) at every corner, and each SRAM counts 1.5 mW
+for the IR analysis. The derate stands for a slower or faster macro at SS
+and FF of about a tenth. It does not cover a macro that slows as much as the
+kit's cells do from TT to SS (about 40% for a BUFx4), nor the corner spread
+of its pin capacitance, output slew, setup and hold windows, or power. Every
+setup, hold, latency, power and IR figure that includes an SRAM is therefore
+an estimate. The top's own sign-off times each partition by its timing view,
+so the top's figures are estimates too. Flat timing, in which both levels'
+routed netlists and parasitics are linked, gives the figures on the real
+netlists (README, section 1). It still uses the SRAMs' typical view.
+
+8 Known weaknesses
+==================
+
+The weaknesses of the released block are listed in the README, section 6.
+Those that bear on integration are these.
+
+* The stand-alone constraints hold at SS for setup and FF for hold. A check
+  at another corner must use the constraints of that corner.
+* The power and static drop of the block rest on the typical SRAM view and
+  on 1.5 mW for each SRAM.
+* No chip-level router placed the abstract, and sign-off was not run on the
+  hand-off views themselves. They were read back as section 1 says.

@@ -225,3 +225,47 @@ constraints. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - clock_tree, partition
+     - 3f2f9d4
+     - lsdm_part
+     - routed, stage report
+     - +28.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,251
+     - 39,139
+   * - clock_tree, top
+     - 3f2f9d4
+     - lsdm_top
+     - routed, stage report
+     - +20.9
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 3,168
+     - 18,517
+   * - release, partition
+     - dcbecf5
+     - lsdm_part
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 7,251
+     - 30,341 synthesized
+   * - release, top
+     - dcbecf5
+     - lsdm_top
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,168
+     - 18,517
