@@ -75,6 +75,7 @@ endif
 
 include flow/views.mk
 include flow/pins.mk
+include flow/eco.mk
 
 # Every DEF that a layout stage writes is checked for the withdrawn shape
 # before the stage's target counts as made.
