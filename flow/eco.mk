@@ -25,3 +25,68 @@ $(ECO_SRC)/applied: $(BUILD)/eco/src.stamp
 	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $$patch || exit 1; \
 	done
 	touch $@
+
+# =============================================================================
+# Synthesis of the patched top
+# =============================================================================
+
+# The patched netlist is what the ECO'd layout is proved against. The layout
+# itself is patched by hand-placed gates on the 1.0 routed database.
+ECO_DESIGN  := designs/lsdm_top_eco.json
+ECO_DIR     := $(BUILD)/lsdm_top_eco
+ECO_FILES   := $(call json_words,$(ECO_DESIGN),files)
+ECO_NETLIST := $(ECO_DIR)/synth.v
+
+.PHONY: synth-eco
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied $(TOP_BOX_LIBERTY) FORCE
+	$(call stamp,$@,$(ECO_FILES) $(TOP_SDC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW) $(MACRO_LIBERTY) \
+	  $(TOP_BOX_LIBERTY), \
+	  $(call synthesize,lsdm_top,$(ECO_DIR),$(ECO_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY)) $(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth.stamp
+	$(call synthesize,lsdm_top,$(ECO_DIR),$(ECO_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY))
+	$(CHECK_256X64) $@
+	cat $(ECO_DIR)/synth.figures
+
+# =============================================================================
+# Layout: the patch on the 1.0 routed top
+# =============================================================================
+
+# The 1.0 databases come from the unchanged 1.0 scripts. Every ECO stage
+# starts from the 1.0 final database and writes under ECO_DIR only.
+ECO_START := $(TOP_DIR)/final.odb
+ECO_ROUTE_ENV = $(call route_env,lsdm_top,$(ECO_DIR),flow/top_settings.tcl, \
+  $(ECO_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,slow fast, \
+  $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST)) ECO_START=$(ECO_START)
+ECO_INPUTS := flow/top_settings.tcl flow/top_route_settings.tcl flow/eco_parity_settings.tcl $(TOP_SDC) \
+  $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)
+
+$(ECO_DIR)/11_patch.stamp: $(ECO_START) FORCE
+	$(call stamp,$@,$(ECO_START) flow/eco_parity.tcl $(ECO_INPUTS) $(ROUTE_COMMON),$(ECO_ROUTE_ENV) $(ROUTER_VERSION))
+
+$(ECO_DIR)/11_patch.odb: $(ECO_DIR)/11_patch.stamp
+	$(call run_stage,$(ECO_ROUTE_ENV),flow/eco_parity.tcl,$(ECO_DIR)/logs/11_patch.log)
+	cat $(ECO_DIR)/reports/11_patch.txt
+
+.PHONY: patch-eco
+patch-eco: $(ECO_DIR)/11_patch.odb
+
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/11_patch.odb FORCE
+	$(call stamp,$@,$< flow/eco_final.tcl $(ECO_INPUTS) $(ROUTE_COMMON),$(ECO_ROUTE_ENV) $(ROUTER_VERSION))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	$(call run_stage,$(ECO_ROUTE_ENV),flow/eco_final.tcl,$(ECO_DIR)/logs/final.log)
+	cat $(ECO_DIR)/reports/final.txt
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(PART_DIR)/final.gds flow/gds_merge.py
+	python3 flow/gds_merge.py $(KLAYOUT_TECH) $< $@.tmp '$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_ABSTRACT)' \
+	  '$(CELL_GDS) $(PART_DIR)/final.gds' 'fakeram.*' > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; false; }
+	mv -f $@.tmp $@
+	tail -n 1 $(ECO_DIR)/logs/gds.log
+
+.PHONY: final-eco
+final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds

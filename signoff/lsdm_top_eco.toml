@@ -1,0 +1,140 @@
+# =============================================================================
+# lsdm_top_eco.toml    Sign-off of the top after the 1.1 ECO
+# =============================================================================
+
+include = "signoff/lsdm_top.limits.toml"
+design  = "designs/lsdm_top_eco.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/lsdm_top_eco/synth.v"
+def   = "$build/lsdm_top_eco/final.def"
+gds   = "$build/lsdm_top_eco/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsdm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsdm_top.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "lsdm_part"
+lef  = "$build/lsdm_part/lsdm_part.lef"
+gds  = "$build/lsdm_part/final.gds"
+lib  = { slow = "$build/lsdm_part/lsdm_part.slow.lib", typical = "$build/lsdm_part/lsdm_part.typical.lib", fast = "$build/lsdm_part/lsdm_part.fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["dsp_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous at the pins and enter a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.request*", "u_control.ack*"]
+gated_by = ["u_reset.control_reset*", "u_reset.reg_reset*"]
+reason   = "the four-phase request and acknowledge of the register port, each a level through lsdm_sync"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reset.control_reset*", "u_reset.reg_reset*"]
+gated_by = ["u_reset.control_reset*", "u_reset.reg_reset*"]
+reason   = "each domain sees the reset of the other through lsdm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_*", "u_control.read_data*"]
+reason = "the held access and the read data stay still while the synchronized request or acknowledge that loads them is up"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]"]
+reason = "the block forms the parity bit of every table word itself and ignores bit 31 of a write (interface, section 2.2)"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL ties the scan outputs low"
+
+# -----------------------------------------------------------------------------
+# Frozen against the 1.0 routed top
+# -----------------------------------------------------------------------------
+
+[frozen]
+start  = "$build/lsdm_top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_control.parity_source*"]
+reason = "the sixteen PARITY_SOURCE flops are new sinks on the 1.0 clock leaves beside the control registers; every other cell, wire-free pin and clock cell of 1.0 is kept"
+
+# Bounds from the patch: 109 added cells (11 decode, 2 on FLAGS.unmapped, six
+# for each of the 16 bits), none moved or removed, and the 191 nets that the
+# patch connects with a fifth more for neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+max    = 109
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 230
