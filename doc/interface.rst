@@ -69,21 +69,36 @@ effect.
 
 The registers are 32 bits wide and addressed by word. A read of an unmapped
 address returns zero, and a write to one is ignored and sets
-``FLAGS.unmapped``.
+``FLAGS.unmapped``. The register map is listed below. ``PARITY_SOURCE``
+exists from release 1.1 only. In release 1.0 address 0x0005 is unmapped.
+In both releases every other address from 0x0006 on is unmapped.
 
-=============================  ==========  ====  ==========================================
-Address                        Name        Type  Contents
-=============================  ==========  ====  ==========================================
-0x0000                         CTRL        RW    [0] enable, [2:1] mode
-0x0001                         STATUS      RO    [3:0] blocks in flight for modes 0 to 3,
-                                                 [4] a partition is busy
-0x0002                         FLAGS       W1C   sticky flags, section 2.3
-0x0003                         READ_PART   RW    [2:0] partition whose tables are read
-0x0004                         INFO        RO    [3:0] ``LANES``, [12:8] interval width W
-0x1000 + 2 x row               COMP_LOW    RW    low word of composition row 0 to 255
-0x1000 + 2 x row + 1           COMP_HIGH   RW    high word; a write commits the row
-0x2000 + t                     INTERVAL    RW    interval entry of step t, 0 to 255
-=============================  ==========  ====  ==========================================
+=============================  =============  ====  ==========================================
+Address                        Name           Type  Contents
+=============================  =============  ====  ==========================================
+0x0000                         CTRL           RW    [0] enable, [2:1] mode
+0x0001                         STATUS         RO    [3:0] blocks in flight for modes 0 to 3,
+                                                    [4] a partition is busy
+0x0002                         FLAGS          W1C   sticky flags, section 2.3
+0x0003                         READ_PART      RW    [2:0] partition whose tables are read
+0x0004                         INFO           RO    [3:0] ``LANES``, [12:8] interval width W
+0x0005                         PARITY_SOURCE  W1C   parity error sources, section 2.4
+                                                    (release 1.1 only)
+0x1000 + 2 x row               COMP_LOW       RW    low word of composition row 0 to 255
+0x1000 + 2 x row + 1           COMP_HIGH      RW    high word; a write commits the row
+0x2000 + t                     INTERVAL       RW    interval entry of step t, 0 to 255
+=============================  =============  ====  ==========================================
+
+The register map changed between releases as listed below.
+
+=======  ========  ==============================================================
+Release  Address   Change
+=======  ========  ==============================================================
+1.0      all       first register map, 0x0005 unmapped
+1.1      0x0005    ``PARITY_SOURCE`` added. A write there is a W1C write and no
+                   longer sets ``FLAGS.unmapped``. A read returns the register
+                   instead of zero.
+=======  ========  ==============================================================
 
 The fields of the table words are these.
 
@@ -150,9 +165,54 @@ Bit    Name                  Set by
 =====  ====================  ================================================
 
 A parity error does not stop the datapath. The lookup or step uses the word
-as read.
+as read. The parity flags are set by an error in any partition. In release
+1.1 ``PARITY_SOURCE`` also records which partition and table it came from
+(section 2.4).
 
-2.4 Meeting requests
+2.4 Parity source (release 1.1)
+-------------------------------
+
+``PARITY_SOURCE`` holds one sticky bit for each partition and table, set by
+that partition's ``cfg_parity`` pulse. It runs on ``dsp_clk`` beside
+``FLAGS``. Its fields are listed below.
+
+=======  ============  ==============================================================
+Bits     Field         Set by
+=======  ============  ==============================================================
+[7:0]    composition   bit p: ``cfg_parity[0]`` of partition p, a lookup parity error
+[15:8]   interval      bit 8 + p: ``cfg_parity[1]`` of partition p, a step read
+                       parity error
+[31:16]  reserved      never set, read as zero, written bits ignored
+=======  ============  ==============================================================
+
+A bit stays set until a 1 is written to it (W1C). Writing 0 leaves a bit as
+it is. When a set and a clear of one bit fall in the same cycle, the bit
+stays set. A ``dsp_clk`` reset clears the register, as it clears ``FLAGS``.
+A ``reg_clk`` reset alone leaves it as it is.
+
+``FLAGS`` keeps its function. Its parity bits are cleared by writes to
+``FLAGS`` alone, and a write to either register leaves the other
+unchanged. Firmware that finds a parity
+bit set in ``FLAGS`` reads ``PARITY_SOURCE``, selects the partition with
+``READ_PART`` and reads back that partition's copy of the table.
+
+The two registers must be cleared in this order:
+
+1. Write 1 to the parity bits of ``FLAGS`` that are to be cleared.
+2. Read ``PARITY_SOURCE``.
+3. Write back to ``PARITY_SOURCE`` exactly the bits that were read.
+
+In the other order an error can be hidden. For example, partition 3 errs
+(``FLAGS`` = 0x04, ``PARITY_SOURCE`` = 0x0008), firmware reads both,
+partition 5 errs, and firmware writes 0x0008 to ``PARITY_SOURCE`` and then
+0x04 to ``FLAGS``. ``FLAGS`` then reads clear while ``PARITY_SOURCE`` holds
+0x0020. With the order above, an error after step 1 sets the ``FLAGS`` bit
+again, and one after step 2 sets a bit that step 3 does not write, so it
+stays set. A second error on a bit that step 2 has already read, arriving
+before step 3, is cleared with the first, but it sets the ``FLAGS`` bit
+again.
+
+2.5 Meeting requests
 --------------------
 
 The table below gives the outcome wherever two requests meet on one address
@@ -171,6 +231,8 @@ Interval write and a running group               refused
 Table read and a lookup                          the lookup goes first, the read waits
 Two register requests                            impossible, the handshake serializes them
 ``FLAGS`` clear and a new event of that flag     the flag stays set
+``PARITY_SOURCE`` clear and a parity pulse of    the bit stays set (release 1.1)
+that bit
 ``dsp_rst_n`` during a register access           ``reg_ack`` stays low, the request is carried
                                                  out from its start after the reset
 ``reg_rst_n`` during a register access           the access may or may not take effect
