@@ -90,3 +90,27 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(PART_DIR)/final.gds flow/gds_merge.
 
 .PHONY: final-eco
 final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
+# =============================================================================
+# Partition kept as in 1.0
+# =============================================================================
+
+# The check must refuse a partition netlist with one byte changed before its
+# verdict on the build counts.
+PART_FROZEN       := $(PYTHON_EXE) scripts/check_part_frozen.py --record eco/lsdm_part_1.0.sha256
+PART_FROZEN_BAD   := $(BUILD)/eco/part_frozen_bad
+PART_FROZEN_FILES  = $(shell awk '!/^\#/ { print $$3 }' eco/lsdm_part_1.0.sha256)
+
+.PHONY: part-frozen
+part-frozen: $(addprefix $(BUILD)/,$(PART_FROZEN_FILES))
+	rm -rf $(PART_FROZEN_BAD)
+	for path in $(PART_FROZEN_FILES); do \
+	  mkdir -p $(PART_FROZEN_BAD)/$$(dirname $$path) && ln -s $(abspath $(BUILD))/$$path $(PART_FROZEN_BAD)/$$path; \
+	done
+	rm $(PART_FROZEN_BAD)/lsdm_part/final.v
+	sed '0,/^module /s//module  /' $(BUILD)/lsdm_part/final.v > $(PART_FROZEN_BAD)/lsdm_part/final.v
+	status=0; $(PART_FROZEN) --root $(PART_FROZEN_BAD) > $(PART_FROZEN_BAD).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(PART_FROZEN_BAD).log; \
+	  echo "part-frozen: the bad case was not refused (exit $$status)"; exit 1; fi; \
+	echo "part-frozen: the bad case was refused: $$(grep -m 1 ^FAIL $(PART_FROZEN_BAD).log)"
+	$(PART_FROZEN) --root $(BUILD)
