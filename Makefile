@@ -362,14 +362,14 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	$(call refused_case,slvt-share,$(SLVT_SHARE) tests/cases/slvt_bad/netlist.v)
 	$(SLVT_SHARE) $(PART_DIR)/final.v:8 $(TOP_DIR)/final.v
 
-# make signoff runs the command at both levels and every own check, and fails
-# at the end if any of them failed. The own checks read only the built
-# layouts, so they run beside the top's sign-off, and the IR split, which
-# reads both reports, comes last. SIGNOFF_FLAGS=--release gives the release
-# run.
+# make signoff runs the command at every level (the partition, the top and
+# the ECO'd top of release 1.1) and every own check, and fails at the end if
+# any of them failed. The own checks read only the built layouts, so they run
+# beside the sign-off of both tops, and the IR splits, which read the
+# reports, come last. SIGNOFF_FLAGS=--release gives the release run.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
   reset-x-final flat-timing clock-slew latency views-check pin-order
-REPORT_CHECKS := ir-split
+REPORT_CHECKS := ir-split ir-split-eco
 
 # The own checks share no output, so OWN_JOBS of them may run at once.
 OWN_JOBS ?= 1
@@ -378,6 +378,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
-	$(MAKE) -k -j $$(($(OWN_JOBS) + 1)) signoff-top $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(ECO_NETLIST) $(ECO_FINAL) views-eco || status=1; \
+	$(MAKE) -k -j $$(($(OWN_JOBS) + 2)) signoff-top signoff-eco $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
 	$(MAKE) -k $(REPORT_CHECKS) || status=1; \
 	exit $$status

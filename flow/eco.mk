@@ -114,3 +114,106 @@ part-frozen: $(addprefix $(BUILD)/,$(PART_FROZEN_FILES))
 	  echo "part-frozen: the bad case was not refused (exit $$status)"; exit 1; fi; \
 	echo "part-frozen: the bad case was refused: $$(grep -m 1 ^FAIL $(PART_FROZEN_BAD).log)"
 	$(PART_FROZEN) --root $(BUILD)
+
+# =============================================================================
+# Own checks on the ECO'd top
+# =============================================================================
+
+# The checks of release 1.0 run again on the ECO's netlist, parasitics and
+# views, each with its bad cases, and write under ECO_CHECKS only.
+ECO_CHECKS := $(BUILD)/eco/checks
+ECO_VIEWS  := $(BUILD)/eco/views
+
+# Scan shift through all 100 chains, the new flops in the third dsp_clk chain
+.PHONY: scan-check-eco
+scan-check-eco: $(ECO_DIR)/final.v $(PART_DIR)/final.v scripts/scan_shift.py scripts/scan_mutate.py
+	$(call scan_refused,eco_cut,$<,$(ECO_DIR)/reports/scan_chains.txt,--cut 98,$(PART_DIR)/final.v $(TOP_SCAN_ARGS))
+	$(SCAN_SHIFT) --netlist $< $(PART_DIR)/final.v $(TOP_SCAN_ARGS) --work $(SCAN_DIR)/eco > $(SCAN_DIR)/eco.log 2>&1 \
+	  || { cat $(SCAN_DIR)/eco.log; false; }
+	tail -n 1 $(SCAN_DIR)/eco.log
+
+# Reset from X on the patched RTL and on the ECO's netlist
+.PHONY: reset-x-eco
+reset-x-eco: $(ECO_DIR)/final.v $(PART_DIR)/final.v $(ECO_SRC)/applied
+	$(call reset_x_refused,top)
+	$(RESET_X) --level top --netlist $(ECO_DIR)/final.v $(PART_DIR)/final.v --work $(RESET_X_DIR)/eco.final
+
+# Flat timing, clock slew and the fixed latencies, as on 1.0
+.PHONY: flat-timing-eco clock-slew-eco latency-eco
+flat-timing-eco: $(ECO_DIR)/final.odb
+	$(MAKE) flat-timing FLAT_DIR=$(ECO_CHECKS)/flat_timing \
+	  FLAT_TOP_INPUTS='--top-netlist $(ECO_DIR)/final.v --top-spef $(ECO_DIR)/final.spef'
+
+clock-slew-eco: $(ECO_DIR)/final.odb
+	$(MAKE) clock-slew CLOCK_SLEW_DIR=$(ECO_CHECKS)/clock_slew \
+	  TOP_SLEW_LAYOUT='--level lsdm_top --netlist $(ECO_DIR)/final.v --spef $(ECO_DIR)/final.spef \
+	  --part-netlist $(PART_DIR)/final.v --part-spef $(PART_DIR)/final.spef'
+
+latency-eco: $(ECO_SRC)/applied
+	$(ECO_SRC)/tests/latency/run_latency.sh
+
+# SLVT share and the withdrawn SRAM on the ECO's netlists
+.PHONY: slvt-share-eco check-256x64-eco
+slvt-share-eco: $(PART_DIR)/final.v $(ECO_DIR)/final.v
+	$(call refused_case,slvt-share,$(SLVT_SHARE) tests/cases/slvt_bad/netlist.v)
+	$(SLVT_SHARE) $(PART_DIR)/final.v:8 $(ECO_DIR)/final.v
+
+check-256x64-eco: $(ECO_NETLIST) $(ECO_DIR)/final.v
+	status=0; $(CHECK_256X64) tests/cases/no256x64 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-256x64: the bad case was not refused (exit $$status)"; exit 1; fi
+	$(CHECK_256X64) $(ECO_NETLIST) $(ECO_DIR)/final.v $(ECO_DIR)/final.def
+
+# Hand-off views of release 1.1, read back, with the partition's as in 1.0
+.PHONY: views-eco views-check-eco
+views-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+	$(MAKE) views VIEW_TOP_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS)
+
+views-check-eco: views-eco
+	$(MAKE) views-check VIEW_TOP_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS)
+
+# The ECO's pins in the order of 1.0: the layout, abstract and netlist of the
+# ECO checked against the 1.0 table, after the check refuses a swapped order
+.PHONY: pin-order-eco
+pin-order-eco: views-eco $(TOP_PINS) scripts/pin_order.py
+	mkdir -p $(PIN_ORDER_OUT)
+	$(call pin_order_refused,eco_order_swapped,--check $(call pin_case,lsdm_top.def,lsdm_top.lef,$(PIN_ORDER_BAD)/order_swapped.csv))
+	$(PIN_ORDER) --level lsdm_top $(ECO_DIR)/final.def $(ECO_VIEWS)/lsdm_top/lsdm_top.lef $(ECO_DIR)/final.v \
+	  $(ECO_VIEWS)/lsdm_top/lsdm_top.pins.csv
+	cmp $(ECO_VIEWS)/lsdm_top/lsdm_top.pins.csv $(TOP_PINS)
+	$(PIN_ORDER) --check --level lsdm_top $(ECO_DIR)/final.def $(ECO_VIEWS)/lsdm_top/lsdm_top.lef $(ECO_DIR)/final.v \
+	  $(TOP_PINS)
+
+# =============================================================================
+# Sign-off of the ECO level
+# =============================================================================
+
+# make signoff runs it beside the top's, with the ECO's own checks, and the
+# IR split of the partition and the ECO'd top after both reports exist.
+ECO_FINAL := $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+ECO_OWN_CHECKS := part-frozen scan-check-eco reset-x-eco flat-timing-eco clock-slew-eco latency-eco \
+  slvt-share-eco check-256x64-eco views-check-eco pin-order-eco
+
+.PHONY: signoff-eco ir-split-eco
+signoff-eco: $(ECO_NETLIST) $(ECO_FINAL) $(TOP_FINAL)
+	signoff run signoff/lsdm_top_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/lsdm_top_eco
+
+ir-split-eco:
+	$(IR_SPLIT) --level lsdm_part signoff/lsdm_part.limits.toml $(BUILD)/signoff/lsdm_part/report.json \
+	  --level lsdm_top signoff/lsdm_top.limits.toml $(BUILD)/signoff/lsdm_top_eco/report.json
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+ECO_PICTURE_AREA := 240 130 300 190
+
+$(PICTURE_DIR)/lsdm_top_eco.spine.png: $(ECO_DIR)/final.def $(ECO_DIR)/11_patch.odb flow/eco_picture.tcl
+	mkdir -p $(dir $@)
+	$(ECO_ROUTE_ENV) LAYOUT_PICTURE_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	  LAYOUT_PICTURE_NETS=$(ECO_DIR)/reports/eco_nets.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/eco_picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/picture.log; false; }
+
+.PHONY: picture-eco
+picture-eco: $(PICTURE_DIR)/lsdm_top_eco.spine.png

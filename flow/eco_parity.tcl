@@ -399,10 +399,22 @@ while {[llength $remaining] > 0} {
   lappend order $flop
 }
 [$unmapped findITerm SI] connect [$previous getNet]
-set channel [open $out_dir/reports/eco_chain.txt w]
-foreach flop $order {
-  puts $channel [$flop getName]
+# The chain report of 1.0 with the new flops in place
+set channel [open [file join [file dirname $::env(ECO_START)] reports scan_chains.txt]]
+set chains [split [string trimright [read $channel] \n] \n]
+close $channel
+set unmapped_line "  [$unmapped getName]"
+set at [lsearch -exact $chains $unmapped_line]
+if {$at < 0} {
+  error "eco: [$unmapped getName] is in no chain of the 1.0 report"
 }
+set header [lsearch -regexp -start 0 [lreverse [lrange $chains 0 $at]] {^chain }]
+set header [expr {$at - $header}]
+lassign [lindex $chains $header] word number length clock
+set chains [lreplace $chains $header $header "chain $number [expr {$length + [llength $order]}] $clock"]
+set chains [linsert $chains $at {*}[lmap flop $order {string cat "  " [$flop getName]}]]
+set channel [open $out_dir/reports/scan_chains.txt w]
+puts $channel [join $chains \n]
 close $channel
 
 global_connect

@@ -8,6 +8,9 @@ VIEW_MODES   := func shift
 PART_VIEWS   := $(VIEWS_DIR)/lsdm_part
 TOP_VIEWS    := $(VIEWS_DIR)/lsdm_top
 
+# The top's views come from this layout: 1.0's, or the ECO's in release 1.1
+VIEW_TOP_DIR ?= $(TOP_DIR)
+
 # The kit's rules hold one extraction model, which serves every timing corner
 SPEF_CORNER  := nominal
 RCX_MODELS    = $(shell grep -c '^DensityModel' $(RCX_RULES))
@@ -21,7 +24,7 @@ VIEW_CHECK   := python3 scripts/check_views.py
 # =============================================================================
 
 # Views of the top at one corner read the partition's view of that corner.
-top_view_env = $(call route_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
+top_view_env = $(call route_env,lsdm_top,$(VIEW_TOP_DIR),flow/top_settings.tcl, \
   $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,$(1), \
   $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
 
@@ -38,13 +41,13 @@ VIEW_COMMON := $(ROUTE_COMMON) flow/views.tcl
 # =============================================================================
 
 # One session a corner, as for the partition
-$(TOP_DIR)/views.%.stamp: $(TOP_DIR)/final.odb $(PART_DIR)/lsdm_part.%.lib FORCE
-	$(call stamp,$@,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(PART_DIR)/lsdm_part.$*.lib $(TOP_SDC) \
+$(VIEW_TOP_DIR)/views.%.stamp: $(VIEW_TOP_DIR)/final.odb $(PART_DIR)/lsdm_part.%.lib FORCE
+	$(call stamp,$@,$(VIEW_TOP_DIR)/final.odb $(VIEW_TOP_DIR)/final.spef $(PART_DIR)/lsdm_part.$*.lib $(TOP_SDC) \
 	  $(VIEW_COMMON) flow/top_settings.tcl flow/top_route_settings.tcl, \
 	  $(call top_view_env,$*) $(ROUTER_VERSION))
 
-$(TOP_DIR)/lsdm_top.%.lib: $(TOP_DIR)/views.%.stamp
-	$(call run_stage,$(call top_view_env,$*),flow/views.tcl,$(TOP_DIR)/logs/views.$*.log)
+$(VIEW_TOP_DIR)/lsdm_top.%.lib: $(VIEW_TOP_DIR)/views.%.stamp
+	$(call run_stage,$(call top_view_env,$*),flow/views.tcl,$(VIEW_TOP_DIR)/logs/views.$*.log)
 
 # =============================================================================
 # Views of one level
@@ -118,14 +121,14 @@ track free for the chip. These are exactly the tracks that the floorplan reserve
 supply pins are the M9 straps.
 
 $(eval $(call level_views,lsdm_part,$(PART_DIR),$(PART_VIEWS),$(PART_LEF_NOTE)))
-$(eval $(call level_views,lsdm_top,$(TOP_DIR),$(TOP_VIEWS),$(TOP_LEF_NOTE)))
+$(eval $(call level_views,lsdm_top,$(VIEW_TOP_DIR),$(TOP_VIEWS),$(TOP_LEF_NOTE)))
 
 # The partition's abstract is the one that the top's layout reads
 $(PART_VIEWS)/lsdm_part.lef: $(PART_ABSTRACT)
 	mkdir -p $(PART_VIEWS) && cp -f $< $@
 
-$(TOP_VIEWS)/lsdm_top.lef.stamp: $(TOP_DIR)/final.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/final.odb flow/top_abstract.tcl flow/top_settings.tcl $(LAYOUT_COMMON), \
+$(TOP_VIEWS)/lsdm_top.lef.stamp: $(VIEW_TOP_DIR)/final.odb FORCE
+	$(call stamp,$@,$(VIEW_TOP_DIR)/final.odb flow/top_abstract.tcl flow/top_settings.tcl $(LAYOUT_COMMON), \
 	  $(call top_view_env,slow) $(ROUTER_VERSION))
 
 $(TOP_VIEWS)/lsdm_top.lef: $(TOP_VIEWS)/lsdm_top.lef.stamp
@@ -138,7 +141,7 @@ views: views-part views-top
 
 # Stamps and arrivals stay between runs, so that a session is redone on
 # content alone.
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views.$(corner).stamp) \
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_TOP_DIR)/views.$(corner).stamp) \
   $(foreach level,lsdm_part lsdm_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(VIEWS_DIR)/$(level)/budgets/$(mode).$(corner).stamp $(VIEWS_DIR)/$(level)/budgets/$(mode).$(corner).txt)))
 
@@ -174,7 +177,7 @@ lef_session = mkdir -p $(4) && $(VIEW_THREADS) VIEW_LEVEL=$(1) VIEW_WORK=$(4) VI
   $(ROUTER) flow/views_check.tcl > $(4)/session.log 2>&1 || { tail -n 20 $(4)/session.log; false; }
 
 # $(call lef_verdict,LEVEL,CORNER,WORK)
-lef_verdict = $(VIEW_CHECK) lef --level $(1) --dump $(3)/dump.txt --def $(BUILD)/$(1)/final.def \
+lef_verdict = $(VIEW_CHECK) lef --level $(1) --dump $(3)/dump.txt --def $(if $(filter lsdm_top,$(1)),$(VIEW_TOP_DIR),$(PART_DIR))/final.def \
   --liberty $(VIEWS_DIR)/$(1)/$(1).$(2).lib --sdc $(VIEWS_DIR)/$(1)/$(1).func.sdc \
   --signoff signoff/$(1).toml $(call view_closed,$(1))
 
@@ -229,5 +232,5 @@ views-check: views flow/views_check.tcl flow/views_timing.tcl scripts/check_view
 	  | tee -a $(VIEW_CHECK_DIR)/summary.txt
 	$(VIEW_CHECK) gds --level lsdm_part --gds $(PART_VIEWS)/lsdm_part.gds --def $(PART_DIR)/final.def \
 	  --expect fakeram7_256x32 3 --expect fakeram7_128x64 2 | tee -a $(VIEW_CHECK_DIR)/summary.txt
-	$(VIEW_CHECK) gds --level lsdm_top --gds $(TOP_VIEWS)/lsdm_top.gds --def $(TOP_DIR)/final.def \
+	$(VIEW_CHECK) gds --level lsdm_top --gds $(TOP_VIEWS)/lsdm_top.gds --def $(VIEW_TOP_DIR)/final.def \
 	  --expect lsdm_part 8 | tee -a $(VIEW_CHECK_DIR)/summary.txt
