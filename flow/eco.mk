@@ -171,17 +171,21 @@ views-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 views-check-eco: views-eco
 	$(MAKE) views-check VIEW_TOP_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS)
 
-# The ECO's pins in the order of 1.0: the layout, abstract and netlist of the
-# ECO checked against the 1.0 table, after the check refuses a swapped order
+# The ECO's pins in the order of 1.0: the table of the 1.0 layout is made
+# apart, and the ECO's layout, abstract and netlist are checked against it,
+# after the check refuses a swapped order.
+ECO_PINS_10 := $(ECO_CHECKS)/pins/lsdm_top.1.0.pins.csv
+
 .PHONY: pin-order-eco
-pin-order-eco: views-eco $(TOP_PINS) scripts/pin_order.py
-	mkdir -p $(PIN_ORDER_OUT)
+pin-order-eco: views-eco $(TOP_DIR)/final.def $(TOP_ABSTRACT) $(TOP_DIR)/final.v scripts/pin_order.py
+	mkdir -p $(PIN_ORDER_OUT) $(dir $(ECO_PINS_10))
 	$(call pin_order_refused,eco_order_swapped,--check $(call pin_case,lsdm_top.def,lsdm_top.lef,$(PIN_ORDER_BAD)/order_swapped.csv))
+	$(PIN_ORDER) --level lsdm_top $(TOP_DIR)/final.def $(TOP_ABSTRACT) $(TOP_DIR)/final.v $(ECO_PINS_10)
 	$(PIN_ORDER) --level lsdm_top $(ECO_DIR)/final.def $(ECO_VIEWS)/lsdm_top/lsdm_top.lef $(ECO_DIR)/final.v \
 	  $(ECO_VIEWS)/lsdm_top/lsdm_top.pins.csv
-	cmp $(ECO_VIEWS)/lsdm_top/lsdm_top.pins.csv $(TOP_PINS)
+	diff <(grep -v '^\#' $(ECO_VIEWS)/lsdm_top/lsdm_top.pins.csv) <(grep -v '^\#' $(ECO_PINS_10))
 	$(PIN_ORDER) --check --level lsdm_top $(ECO_DIR)/final.def $(ECO_VIEWS)/lsdm_top/lsdm_top.lef $(ECO_DIR)/final.v \
-	  $(TOP_PINS)
+	  $(ECO_PINS_10)
 
 # =============================================================================
 # Sign-off of the ECO level

@@ -82,15 +82,17 @@ trap 'trap - INT TERM; kill 0' INT TERM
 # Project and model
 # =============================================================================
 
-# The benches of every lane read the cases, so these run first
+# The benches of every lane read the cases and the patched sources, so
+# these run first
 lane=main
 lane_failures=0
 step lock                signoff lock
 step model               make BUILD="$BUILD" model
 step cases_current       cases_unchanged
+step eco_source          make BUILD="$BUILD" eco-src
 
 # =============================================================================
-# Function at both levels
+# Function at every level
 # =============================================================================
 
 part_function() {
@@ -101,8 +103,15 @@ top_function() {
   signoff_step top_function signoff/lsdm_top.toml --only "$FUNCTION_CHECKS"
 }
 
+# The ECO'd top of release 1.1 keeps its lock, design and patched bench in
+# CI. Its coverage and mutants run in the whole sign-off.
+eco_function() {
+  signoff_step eco_function signoff/lsdm_top_eco.toml --only lock,design,bench
+}
+
 start_lane part part_function
 start_lane top top_function
+start_lane eco eco_function
 
 # =============================================================================
 # Own benches and layout
