@@ -34,7 +34,7 @@
   ],
   "bench": {
     "top": "lsdm_tb",
-    "files": ["tb/lsdm_tb.sv"],
+    "files": ["tb/lsdm_fault_pkg.sv", "tb/lsdm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 12,
@@ -48,7 +48,8 @@
       "+test=resets +seed=6 +rounds=3",
       "+test=registers +seed=11",
       "+test=backpressure +seed=12",
-      "+test=reset_window +seed=13"
+      "+test=reset_window +seed=13",
+      "+test=parity +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

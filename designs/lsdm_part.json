@@ -31,6 +31,7 @@
       "rtl/lsdm_spine_row.sv",
       "rtl/lsdm_assembler.sv",
       "rtl/lsdm_top.sv",
+      "tb/lsdm_fault_pkg.sv",
       "tb/lsdm_tb.sv"
     ],
     "inc": [],
@@ -47,7 +48,8 @@
       "+test=resets +seed=6 +rounds=3",
       "+test=registers +seed=11",
       "+test=backpressure +seed=12",
-      "+test=reset_window +seed=13"
+      "+test=reset_window +seed=13",
+      "+test=parity +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

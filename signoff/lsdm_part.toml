@@ -52,9 +52,10 @@ load_ff = 4.0
 # Macros
 # -----------------------------------------------------------------------------
 
+# The bench's own model of the 256x32 SRAM carries its table bit flip
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.sv"]
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"

@@ -63,6 +63,8 @@ module lsdm_tb;
   localparam logic [31:0] IN_USE         = 32'h0000_0001;
   localparam logic [31:0] INVALID        = 32'h0000_0002;
   localparam logic [31:0] UNMAPPED       = 32'h0000_0010;
+  localparam logic [31:0] PARITY_COMP    = 32'h0000_0004;
+  localparam logic [31:0] PARITY_INTV    = 32'h0000_0008;
 
   localparam int FEED_OFF     = 0;
   localparam int FEED_FULL    = 1;
@@ -1859,6 +1861,110 @@ module lsdm_tb;
   endtask
 
   // ==========================================================================
+  // Table bit flips
+  // ==========================================================================
+
+  // Every stored table word has even parity, so a parity error can only come
+  // from a bit flipped in the SRAM model (tests/cases/README.rst, section 5).
+
+  // Rising dsp_clk edges from the reg_clk edge that raises the request to the
+  // register update (two synchronizer stages, then the update), and from the
+  // SRAM read of an interval word to the flag update (parity check, then
+  // cfg_parity). They place a pulse on the edge of a W1C write.
+  localparam int REQUEST_EDGES = 3;
+  localparam int PULSE_EDGES   = 2;
+  localparam int STEP_CYCLES   = 4;
+  localparam int GROUP_WAIT    = 3000;
+
+  task automatic flip_stored_bit(input int partition, input int copy, input int address, input int bit_index, input bit once);
+    lsdm_fault_pkg::flip_partition = partition;
+    lsdm_fault_pkg::flip_copy      = copy;
+    lsdm_fault_pkg::flip_address   = address;
+    lsdm_fault_pkg::flip_bit       = bit_index;
+    lsdm_fault_pkg::flip_once      = once;
+    lsdm_fault_pkg::flip_reads     = 0;
+    lsdm_fault_pkg::flip_serial    = lsdm_fault_pkg::flip_serial + 1;
+    wait_dsp(2);
+  endtask
+
+  // Waits for the first read of the flipped word and for its pulse to reach
+  // the flags
+  task automatic wait_flip_read(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (lsdm_fault_pkg::flip_reads == 0) begin
+      @(negedge dsp_clk);
+      waited = waited + 1;
+      if (waited > limit) fatal($sformatf("%s: the flipped word was not read within %0d cycles", what, limit));
+    end
+    wait_dsp(PULSE_EDGES + 2);
+  endtask
+
+  task automatic wait_group_start(input int partition, input string what);
+    int starts;
+    int waited;
+    starts = lsdm_fault_pkg::group_starts[partition];
+    waited = 0;
+    while (lsdm_fault_pkg::group_starts[partition] == starts) begin
+      @(negedge dsp_clk);
+      waited = waited + 1;
+      if (waited > GROUP_WAIT) fatal($sformatf("%s: no group started in partition %0d", what, partition));
+    end
+  endtask
+
+  // A one-time flip of an interval word that a running group of the
+  // partition reads a few steps later
+  task automatic interval_error_soon(input int partition, input string what);
+    int step;
+    step = 256;
+    while (step > 250) begin
+      step = $rtoi(($realtime - lsdm_fault_pkg::group_start_time[partition]) / (STEP_CYCLES * dsp_period_ns)) + 3;
+      if (lsdm_fault_pkg::group_starts[partition] == 0 || step > 250) wait_group_start(partition, what);
+    end
+    flip_stored_bit(partition, lsdm_fault_pkg::COPY_INTERVAL, step, 31, 1);
+    wait_flip_read(8 * STEP_CYCLES, what);
+  endtask
+
+  // Writes bits to a W1C register so that the parity pulse of a one-time
+  // flip of an interval word in the partition comes "offset" rising edges
+  // after the write lands (0: the same edge). The partition must be running groups
+  // now. Returns the register read after.
+  task automatic clear_beside_pulse(input int partition, input logic [15:0] address, input logic [31:0] bits,
+                                    input int offset, output logic [31:0] value);
+    realtime group_read;
+    realtime write_time;
+    real     position;
+    int      update_edge;
+    int      step;
+    bit      found;
+    logic [31:0] unused;
+    found = 0;
+    step = 0;
+    write_time = 0.0;
+    while (!found) begin
+      @(negedge reg_clk);
+      group_read = lsdm_fault_pkg::group_start_time[partition];
+      for (int j = 1; j < 12 && !found; j++) begin
+        write_time = $realtime + real'(j) * reg_period_ns;
+        position = (write_time + reg_low_ns - group_read) / dsp_period_ns;
+        if (position - $floor(position) < 0.05 || position - $floor(position) > 0.95) continue;
+        update_edge = $rtoi($floor(position)) + REQUEST_EDGES;
+        if ((update_edge + offset - PULSE_EDGES) % STEP_CYCLES != 0) continue;
+        step = (update_edge + offset - PULSE_EDGES) / STEP_CYCLES;
+        if (step < 1 || step > 255) continue;
+        if (group_read + real'(STEP_CYCLES * step) * dsp_period_ns < $realtime + 6.0 * dsp_period_ns) continue;
+        found = 1;
+      end
+      if (!found) wait_group_start(partition, "a clear beside a pulse");
+    end
+    flip_stored_bit(partition, lsdm_fault_pkg::COPY_INTERVAL, step, 31, 1);
+    while ($realtime < write_time - 0.001) @(negedge reg_clk);
+    reg_transfer_now(1, address, bits, unused);
+    wait_flip_read(4 * STEP_CYCLES * 256, "clear beside a pulse");
+    reg_read_word(address, value);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -2015,6 +2121,82 @@ module lsdm_tb;
     expect_flags(0, "the traffic after the resets");
   endtask
 
+  // Parity errors from one flipped bit of one partition's table copy: the
+  // right FLAGS bit, its own clear, the stored word read back as it is, and a
+  // clear on the edge of a new pulse
+  task automatic test_parity();
+    int          partition;
+    int          block;
+    int          row;
+    int          copy;
+    int          bit_index;
+    int          step;
+    logic [31:0] stored;
+    logic [31:0] value;
+    start_run(40.0);
+    load_case("smallk");
+    apply_setup();
+
+    // Composition word
+    partition = random_range(0, PARTITIONS - 1);
+    block = CONTEXTS * partition + random_range(0, CONTEXTS - 1);
+    row = block_row[block];
+    copy = random_chance(50) ? lsdm_fault_pkg::COPY_COMP_LOW : lsdm_fault_pkg::COPY_COMP_HIGH;
+    bit_index = (copy == lsdm_fault_pkg::COPY_COMP_LOW) ? random_range(27, 31) : random_range(29, 31);
+    $display("flip of bit %0d, row %0d, copy %0d in partition %0d", bit_index, row, copy, partition);
+    flip_stored_bit(partition, copy, row, bit_index, 0);
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+    finish_case();
+    if (lsdm_fault_pkg::flip_reads == 0) fail($sformatf("row %0d was not looked up in partition %0d", row, partition));
+    expect_flags(PARITY_COMP, "lookups of a composition word of odd parity");
+    select_partition(partition);
+    stored = (copy == lsdm_fault_pkg::COPY_COMP_LOW) ? with_parity(low_shadow[row]) : with_parity(high_shadow[row]);
+    expect_read(ADDR_COMP_BASE + 16'(2 * row + copy), stored ^ (32'h1 << bit_index), "the flipped composition word");
+    check_row((partition + 1) % PARTITIONS, row, "the same row in the next partition");
+    clear_flags(PARITY_INTV);
+    expect_flags(PARITY_COMP, "a clear of parity_interval");
+    clear_flags(PARITY_COMP);
+    expect_flags(0, "a clear of parity_composition");
+    reg_write_word(ADDR_CTRL, case_ctrl & 32'h6);
+    write_row(row, low_shadow[row], high_shadow[row]);
+    expect_flags(0, "the rewrite of the flipped row");
+    check_row(partition, row, "the rewritten row");
+    reg_write_word(ADDR_CTRL, case_ctrl);
+
+    // Interval word
+    partition = random_range(0, PARTITIONS - 1);
+    step = random_range(0, 255);
+    $display("flip of bit 31, interval %0d in partition %0d", step, partition);
+    flip_stored_bit(partition, lsdm_fault_pkg::COPY_INTERVAL, step, 31, 0);
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+    finish_case();
+    expect_flags(PARITY_INTV, "step reads of an interval word of odd parity");
+    select_partition(partition);
+    expect_read(ADDR_INTV_BASE + 16'(step), with_parity(interval_shadow[step]) ^ 32'h8000_0000, "the flipped interval word");
+    clear_flags(PARITY_COMP);
+    expect_flags(PARITY_INTV, "a clear of parity_composition");
+    clear_flags(PARITY_INTV);
+    expect_flags(0, "a clear of parity_interval");
+    reg_write_word(ADDR_CTRL, case_ctrl & 32'h6);
+    reg_write_word(ADDR_INTV_BASE + 16'(step), junk_parity(interval_shadow[step]));
+    expect_flags(0, "the rewrite of the flipped interval word");
+    check_interval(partition, step, "the rewritten interval word");
+    reg_write_word(ADDR_CTRL, case_ctrl);
+
+    // Clears beside a pulse
+    partition = random_range(0, PARTITIONS - 1);
+    begin_case(stream_count, FEED_FULL, READY_HIGH);
+    for (int offset = -1; offset <= 1; offset++) begin
+      clear_beside_pulse(partition, ADDR_FLAGS, PARITY_INTV, offset, value);
+      if (value !== ((offset >= 0) ? PARITY_INTV : 32'h0)) begin
+        fail($sformatf("FLAGS after a clear %0d edges before a pulse of partition %0d: %h", offset, partition, value));
+      end
+      clear_flags(PARITY_INTV);
+    end
+    finish_case();
+    expect_flags(0, "the clears beside a pulse");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2123,6 +2305,7 @@ module lsdm_tb;
       "registers":    test_registers();
       "backpressure": test_backpressure();
       "reset_window": test_reset_window();
+      "parity":       test_parity();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -33,21 +33,26 @@ runs=(
   "+test=registers +seed=11"
   "+test=backpressure +seed=12"
   "+test=reset_window +seed=13"
+  "+test=parity +seed=14"
 )
 
-# Sources
+# Sources. The bench's own model of the 256x32 SRAM takes the place of the
+# one in rtl/macros, since it carries the table bit flip.
+bench_models=(tb/models/*.sv)
 if [ -f rtl/files.f ]; then
   sources=(-f rtl/files.f)
   if ! grep -q "tb/cells" rtl/files.f; then
     sources+=(tb/cells/*.sv)
   fi
 else
-  sources=(rtl/lsdm_pkg.sv)
+  sources=(rtl/lsdm_pkg.sv tb/lsdm_fault_pkg.sv)
   for file in rtl/*.sv rtl/macros/*.sv tb/cells/*.sv; do
-    [ "$file" = rtl/lsdm_pkg.sv ] || sources+=("$file")
+    [ "$file" = rtl/lsdm_pkg.sv ] && continue
+    [ -f "tb/models/$(basename "$file")" ] && continue
+    sources+=("$file")
   done
 fi
-sources+=(tb/lsdm_tb.sv)
+sources+=("${bench_models[@]}" tb/lsdm_tb.sv)
 
 # Protocol assertions, bound to RTL modules
 sources+=(tb/assertions/*.sv)
