@@ -6,7 +6,7 @@
 # patches in eco/, applied in this order to a copy under ECO_SRC, which the
 # ECO level's design (designs/lsdm_top_eco.json) names.
 
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SRC     := $(BUILD)/eco/src
 ECO_COPIED  := rtl tb tests model
 
