@@ -50,9 +50,10 @@ load_ff = 4.0
 # Macros
 # -----------------------------------------------------------------------------
 
+# The bench's own model of the 256x32 SRAM carries its table bit flip
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.sv"]
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
@@ -138,3 +139,21 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 230
+
+# -----------------------------------------------------------------------------
+# Planted faults of the patched control unit
+# -----------------------------------------------------------------------------
+
+# Each is a patch of the ECO's copy of the sources, which make eco-src writes
+# before the sign-off runs.
+[[fault]]
+patch = "tests/faults/parity_source_rotated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/parity_source_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/parity_source_clear_wins.patch"
+fails = "bench"
