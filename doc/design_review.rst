@@ -294,3 +294,67 @@ Assertion                       Invariant
 ``reorder_output_credits``      a partition holds at most 10 output credits
 ``lookup_latency``              a context load 4 cycles after its first word
 ==============================  ==============================================
+
+6 Review of release 1.1
+=======================
+
+The change of release 1.1, the register ``PARITY_SOURCE`` as an ECO on the
+routed top (specification, section 11), was reviewed against the
+requirements by one reader who had no part in it. The findings and their
+answers are listed below. The reader also recomputed the budgets that the
+change touches and found them held: the top's ``dsp_clk`` chains stay within
+1,500 flops with all 16 new flops on one chain, and the new flops' paths
+from the partition pins are no longer than the 1.0 paths into ``FLAGS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - ``read_data[15:0]`` of the patched RTL also loads the read select of
+       all eight partitions, and the unmapped-write decode feeds
+       ``FLAGS.unmapped``. Copying the resynthesized fan-in cones of those
+       registers into the layout leaves about 160 cells of 1.0 dead (the
+       AND-OR trees and their hold buffers). Sweeping them breaks the frozen
+       placement and the bound on cells added, and replaces a read path that
+       1.0 rebalanced for timing.
+     - high
+     - The patch only adds gates. The new read bits are ORed into the old D
+       inputs of ``read_data[15:0]``, whose 1.0 logic gives zero at 0x0005,
+       the D input of ``FLAGS.unmapped`` keeps the flag on a write to
+       0x0005, and the 16 flops, their W1C logic and the decode are new.
+       No 1.0 cell is removed, so ``except`` lists only the new clock sinks.
+     - The ECO level's ``frozen``, ``equiv`` and ``rtl`` checks and its
+       goals on cells added, removed and moved (run ``eco_parity``).
+   * - E2
+     - The block forms the parity bit of every word that it writes, so no
+       port sequence raises ``cfg_parity``. A control unit that sets bit p
+       from partition (p + 4) mod 8, or swaps the two fields, passes a bench
+       without error injection, and no 1.0 run sets ``FLAGS`` bits 2 and 3.
+     - medium
+     - One documented fault injection flips one stored bit of one
+       partition's table copy through the bench's model of the 256x32 SRAM,
+       in the RTL and the netlist runs (test cases, section 5, "Table bit
+       flip").
+     - Bench runs ``parity`` (every level) and ``parity_source`` (ECO
+       level), on the RTL and in the sign-off's gate simulation, and the
+       ECO level's planted faults ``parity_source_rotated``,
+       ``parity_source_swapped`` and ``parity_source_clear_wins``.
+   * - E3
+     - Partition 3 errs (``FLAGS`` = 0x04, ``PARITY_SOURCE`` = 0x0008), the
+       firmware reads both, partition 5 errs, and the firmware writes
+       0x0008 to ``PARITY_SOURCE`` and 0x04 to ``FLAGS``. ``FLAGS`` reads
+       clear while ``PARITY_SOURCE`` holds 0x0020, so firmware that polls
+       ``FLAGS`` misses the second error.
+     - low
+     - The interface states the clearing order: clear the ``FLAGS`` bit
+       first, then read ``PARITY_SOURCE`` and write back exactly the bits
+       read (interface specification, section 2.4).
+     - Bench run ``parity_source``: the failing order with an error between
+       the two clears, and the stated order, which keeps the second error
+       visible.
