@@ -221,3 +221,10 @@ $(PICTURE_DIR)/lsdm_top_eco.spine.png: $(ECO_DIR)/final.def $(ECO_DIR)/11_patch.
 
 .PHONY: picture-eco
 picture-eco: $(PICTURE_DIR)/lsdm_top_eco.spine.png
+
+# Paths into the patched ends and the clock pins of the new flops, for the
+# run record
+.PHONY: eco-report
+eco-report: $(ECO_DIR)/final.odb flow/eco_report.tcl
+	$(call run_stage,$(ECO_ROUTE_ENV),flow/eco_report.tcl,$(ECO_DIR)/logs/eco_report.log)
+	cat $(ECO_DIR)/reports/eco_paths.txt
