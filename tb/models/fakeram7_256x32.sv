@@ -3,10 +3,10 @@
 // ----------------------------------------------------------------------------
 
 // Behaves as rtl/macros/fakeram7_256x32.sv. The bench can flip one stored
-// bit through lsdm_fault_pkg and see when the word is read.
-module fakeram7_256x32
-  import lsdm_fault_pkg::*;
-(
+// bit through lsdm_fault_pkg and see when the word is read. The package is
+// imported inside the module, since the sign-off keeps the port list alone
+// as a black box and its reader takes no import there.
+module fakeram7_256x32 (
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
@@ -14,6 +14,8 @@ module fakeram7_256x32
   input  logic [31:0] wd_in,
   output logic [31:0] rd_out
 );
+
+  import lsdm_fault_pkg::*;
 
   logic [31:0] memory [0:255];
 
