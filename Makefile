@@ -10,8 +10,9 @@ MAKEFLAGS += --no-builtin-rules
 
 BUILD ?= build
 
-# make alone builds every hand-off view of both levels
-.DEFAULT_GOAL := views
+# make alone builds every hand-off view of both levels, and those of the
+# ECO'd top of release 1.1
+.DEFAULT_GOAL := all
 
 include flow/tech.mk
 include tools/tools.mk
@@ -61,8 +62,10 @@ $(shell mkdir -p $(dir $(1)))$(file >$(1).settings,$(3))
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
-.PHONY: FORCE
+.PHONY: FORCE all
 FORCE:
+
+all: views views-eco
 
 # =============================================================================
 # Layout
