@@ -12,30 +12,33 @@ read_extraction $out_dir/final.spef
 
 # Ends that the patch feeds: the new flops, the read bits and FLAGS.unmapped
 set flops [get_cells -filter "ref_name =~ SDFH*" {u_control.parity_source*}]
-set ends [concat \
-  [get_pins -of_objects $flops -filter "direction == input && name =~ D"] \
-  [get_pins -of_objects [get_cells {u_control.read_data*}] -filter "name =~ D"] \
-  [get_pins -of_objects [get_cells {u_control.flags*}] -filter "name =~ D"]]
-puts "eco report: [llength $flops] new flops, [llength $ends] ends"
+set groups [dict create \
+  parity_source [get_pins -of_objects $flops -filter "name =~ D"] \
+  read_data     [get_pins -of_objects [get_cells {u_control.read_data*}] -filter "name =~ D"] \
+  unmapped      [get_pins -of_objects [get_cells {u_control.flags?4?*}] -filter "name =~ D"]]
+puts "eco report: [llength $flops] new flops"
 
 set channel [open $out_dir/reports/eco_paths.txt w]
 foreach corner $corners {
-  foreach check {max min} {
-    set paths [find_timing_paths -to $ends -path_delay $check -corner $corner -group_path_count 1000 -endpoint_path_count 1]
-    set worst ""
-    foreach path $paths {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  dict for {group ends} $groups {
+    foreach check {max min} {
+      set paths [find_timing_paths -to $ends -path_delay $check -corner $corner -group_path_count 1000 \
+        -endpoint_path_count 1]
+      set worst ""
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
       }
+      puts $channel [format "%-6s %-13s %-4s %3d ends  worst %7.1f ps  %s to %s" $corner $group $check \
+        [llength $ends] [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]]
     }
-    puts $channel [format "%-6s %-4s worst %7.1f ps  %s to %s" $corner $check \
-      [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]]
+    report_checks -to $ends -path_delay max -corner $corner -digits 1 -fields {slew cap fanout} \
+      > $out_dir/reports/eco_setup_${group}_$corner.rpt
+    report_checks -to $ends -path_delay min -corner $corner -digits 1 \
+      > $out_dir/reports/eco_hold_${group}_$corner.rpt
   }
-  report_checks -to $ends -path_delay max -corner $corner -digits 1 -fields {slew cap fanout} \
-    > $out_dir/reports/eco_setup_$corner.rpt
-  report_checks -to $ends -path_delay min -corner $corner -digits 1 \
-    > $out_dir/reports/eco_hold_$corner.rpt
 }
 
 # Clock transition at the new sinks, in ps as the constraints give time. The
