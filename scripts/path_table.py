@@ -82,11 +82,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="build folder of the run")
     parser.add_argument("--run", required=True, help="name of the run, for the note")
+    parser.add_argument("--top", default="lsdm_top", help="sign-off folder of the top, lsdm_top_eco for 1.1")
+    parser.add_argument("--flat", default="flat_timing/flat", help="flat timing folder in the build")
     args = parser.parse_args()
     build = Path(args.build)
 
     rows = []
-    for level in ("lsdm_part", "lsdm_top"):
+    for level in ("lsdm_part", args.top):
         timing = build / "signoff" / level / "timing"
         for mode in ("func", "shift"):
             for check, kind in (("setup", "max"), ("hold", "min")):
@@ -94,7 +96,7 @@ def main():
                 corner, path = worst(reports, kind, 1000.0)
                 rows.append((level, mode, check, corner, path))
 
-    flat = build / "flat_timing" / "flat"
+    flat = build / args.flat
     for mode in ("func", "shift"):
         reports = [(corner, flat / f"{mode}.{corner}.rpt") for corner in ("slow", "fast")]
         for check, kind in (("setup", "max"), ("hold", "min")):
