@@ -593,7 +593,9 @@ The ECO leaves the items below as they are in release 1.0.
 ================================  ==============================================================
 Item                              Release 1.1
 ================================  ==============================================================
-Partitions                        netlist, DEF, GDS and views byte-identical to release 1.0
+Partitions                        netlists, DEF, parasitics, abstract, Liberty and constraints
+                                  byte-identical to release 1.0, the GDS and its hand-off copy
+                                  identical in geometry (``make part-frozen``)
 Ports                             the same ports, pins and pin order
 Fixed latencies                   4 and 6 cycles (section 5)
 Outline                           574.99 x 311.04 um (178,846 um2), partition outline unchanged
