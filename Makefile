@@ -374,14 +374,33 @@ OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check
   reset-x-final flat-timing clock-slew latency views-check pin-order
 REPORT_CHECKS := ir-split ir-split-eco
 
-# The own checks share no output, so OWN_JOBS of them may run at once.
+# The own checks share no output, so OWN_JOBS of them may run at once. The
+# ECO's own checks call make again for the 1.0 recipes, so they run one at a
+# time after the others.
 OWN_JOBS ?= 1
+
+# The sign-off of both tops runs in the background while the own checks run
+# in make, so that no two make calls evaluate the content stamps at once. A
+# dry run (make -n) still runs this recipe for its make calls, so it only
+# prints the two sign-off commands.
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_run = $(if $(DRY_RUN),echo) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+  --out $(BUILD)/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
 	$(MAKE) $(ECO_NETLIST) $(ECO_FINAL) views-eco || status=1; \
-	$(MAKE) -k -j $$(($(OWN_JOBS) + 2)) signoff-top signoff-eco $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	$(call signoff_run,lsdm_top) & top=$$!; \
+	$(call signoff_run,lsdm_top_eco) & eco=$$!; \
+	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/lsdm_top.log; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/lsdm_top_eco.log; \
 	$(MAKE) -k $(REPORT_CHECKS) || status=1; \
 	exit $$status
