@@ -31,3 +31,20 @@ lsdm_top,setup_slack_ns,0.024976
 lsdm_top,synth_cells,10909
 lsdm_top,timed_endpoints,21786
 lsdm_top,wire_length_um,444944
+lsdm_top_eco,amps_per_lane_cycle,8
+lsdm_top_eco,bench_amps_per_cycle,24
+lsdm_top_eco,bench_cycles,26437
+lsdm_top_eco,bench_lanes,3
+lsdm_top_eco,cell_area_um2,3182.14
+lsdm_top_eco,core_area_um2,100461
+lsdm_top_eco,die_area_um2,178846
+lsdm_top_eco,excepted_endpoints,752
+lsdm_top_eco,exceptions,14
+lsdm_top_eco,hold_slack_ns,0.012502
+lsdm_top_eco,max_delays_ns,0.941
+lsdm_top_eco,period_ns,0.941
+lsdm_top_eco,power_mw,240.959
+lsdm_top_eco,setup_slack_ns,0.024032
+lsdm_top_eco,synth_cells,11002
+lsdm_top_eco,timed_endpoints,21850
+lsdm_top_eco,wire_length_um,446447
