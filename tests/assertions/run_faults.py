@@ -162,9 +162,12 @@ def plant(work):
 
 
 def build(work, rtl, jobs):
-    sources = [str(work / "lsdm_faults.sv"), str(rtl / "lsdm_pkg.sv")]
+    sources = [str(work / "lsdm_faults.sv"), str(rtl / "lsdm_pkg.sv"), str(ROOT / "tb" / "lsdm_fault_pkg.sv")]
     sources += sorted(str(path) for path in rtl.glob("*.sv") if path.name != "lsdm_pkg.sv")
-    sources += sorted(str(path) for path in (rtl / "macros").glob("*.sv"))
+    # The bench's own SRAM models stand in for those of rtl/macros
+    models = ROOT / "tb" / "models"
+    sources += sorted(str(path) for path in (rtl / "macros").glob("*.sv") if not (models / path.name).exists())
+    sources += sorted(str(path) for path in models.glob("*.sv"))
     sources += sorted(str(path) for path in (ROOT / "tb" / "cells").glob("*.sv"))
     sources += [str(ROOT / "tb" / "lsdm_tb.sv")]
     sources += sorted(str(path) for path in (ROOT / "tb" / "assertions").glob("*.sv"))

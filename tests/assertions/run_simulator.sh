@@ -30,15 +30,20 @@ runs=(
   "+test=registers +seed=11"
   "+test=backpressure +seed=12"
   "+test=reset_window +seed=13"
+  "+test=parity +seed=14"
 )
 
+# The bench's own SRAM models stand in for those of rtl/macros
 rtl_sources() {
   local folder=$1
   echo "$folder/lsdm_pkg.sv"
+  echo tb/lsdm_fault_pkg.sv
   for file in "$folder"/*.sv "$folder"/macros/*.sv; do
-    [ "$file" = "$folder/lsdm_pkg.sv" ] || echo "$file"
+    [ "$file" = "$folder/lsdm_pkg.sv" ] && continue
+    [ -f "tb/models/$(basename "$file")" ] && continue
+    echo "$file"
   done
-  ls tb/cells/*.sv tb/lsdm_tb.sv tb/assertions/*.sv
+  ls tb/models/*.sv tb/cells/*.sv tb/lsdm_tb.sv tb/assertions/*.sv
 }
 
 # $1 log name, $2 plusargs, rest the sources
