@@ -11,8 +11,13 @@ Lumpsucker-DM integration notes
 
 The hand-off views of both levels are built by ``make views`` into
 ``build/views/lsdm_part`` and ``build/views/lsdm_top``, and ``make
-views-check`` reads each of them back (run ``views``). The files of a level
-are listed below, with ``LEVEL`` for ``lsdm_part`` or ``lsdm_top``.
+views-check`` reads each of them back (run ``views``). The views of release
+1.1 are built by ``make views-eco`` into ``build/eco/views``, with the same
+file names, from the ECO'd top and the unchanged partition, and ``make
+views-check-eco`` reads them back. The ports, pins, pin order, outline and
+abstract layers of release 1.1 are those of 1.0 (specification, section 11).
+The files of a level are listed below, with ``LEVEL`` for ``lsdm_part`` or
+``lsdm_top``.
 
 ==============================  ===================================================
 File                            Contents
