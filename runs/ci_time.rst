@@ -33,6 +33,8 @@ Commit      Conditions                       Steps    Result     Time
 e655035     three lanes, other jobs beside   14       all pass   19 min 10 s
 add6e0b     four lanes, release run beside   15       2 failed   about 14 min
 dcbecf5     four lanes, release run beside   15       all pass   18 min 22 s
+c5fc18c     five lanes, release 1.1 beside   17       1 failed   stopped
+5ef6279     five lanes, release 1.1 beside   17       all pass   21 min 22 s
 ==========  ===============================  =======  =========  ================
 
 On commit add6e0b the function checks of both levels failed, because the
@@ -63,3 +65,22 @@ global_place            30      assertions              840
 equivalence             127     part_function           918
                                 top_function            1,061
 ======================  ======  ======================  ======
+
+3 Release 1.1
+=============
+
+Release 1.1 adds a fifth lane, which keeps the lock, design and patched
+bench of the ECO level (``eco_function``, 581 s), and a step that applies
+the patches of ``eco/`` first (``eco_source``). On commit c5fc18c the
+``assertions`` step failed at once, because the assertion runs did not yet
+compile the bench's new fault package:
+
+::
+
+   %Error: tb/lsdm_tb.sv:2150:9: Package/class for ':: reference' not found: 'lsdm_fault_pkg'
+
+That run was stopped, and commit 5ef6279 builds the assertion runs with the
+package and the bench's SRAM model. Its run passed all 17 steps in 21
+minutes 22 seconds, with the release run of 1.1 beside it. The top's
+function checks (1,250 s) still set CI's time, and the ECO lane ends well
+inside it.

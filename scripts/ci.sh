@@ -19,7 +19,8 @@ mkdir -p "$LOGS"
 # bench for about nine minutes, mostly on one core, while the layout lane runs,
 # and its mutants then take the cores that the layout lane has left. The
 # assertion lane takes two more, mostly for one compile. That is 16 cores at
-# most by count and about 13 in use.
+# most by count and about 13 in use. The ECO lane's bench run adds five more
+# by count for about ten minutes, mostly its compile on one core.
 FUNCTION_JOBS=${FUNCTION_JOBS:-5}
 
 # =============================================================================
