@@ -269,3 +269,14 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,168
      - 18,517
+   * - eco_parity, ECO'd top
+     - ca79258
+     - lsdm_top_eco
+     - ECO routed, sign-off without DRC
+     - +24.0
+     - 0
+     - +12.5
+     - 0
+     - \-
+     - 3,182
+     - 18,626
