@@ -88,8 +88,8 @@ def main():
     build = Path(args.build)
 
     rows = []
-    for level in ("lsdm_part", args.top):
-        timing = build / "signoff" / level / "timing"
+    for level, folder in (("lsdm_part", "lsdm_part"), ("lsdm_top", args.top)):
+        timing = build / "signoff" / folder / "timing"
         for mode in ("func", "shift"):
             for check, kind in (("setup", "max"), ("hold", "min")):
                 reports = [(corner, timing / mode / corner / f"{check}.rpt") for corner in ("SS", "TT", "FF")]
