@@ -280,3 +280,25 @@ constraints. A dash marks a figure that the stage does not give.
      - \-
      - 3,182
      - 18,626
+   * - release_1_1, partition
+     - c5fc18c
+     - lsdm_part
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 7,251
+     - 30,341 synthesized
+   * - release_1_1, top
+     - c5fc18c
+     - lsdm_top
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,168
+     - 18,517
