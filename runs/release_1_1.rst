@@ -11,7 +11,7 @@ Run release_1_1: release 1.1
 
 ``make signoff SIGNOFF_JOBS=7 OWN_JOBS=2 SIGNOFF_FLAGS=--release`` was run
 in a fresh clone of commit c5fc18c with an empty build folder. It started
-at 05:05 and had not ended at 07:45, when this record was written. It rebuilt the partition and the 1.0 top from the
+at 05:05 and had not ended at 07:55, when this record was written. It rebuilt the partition and the 1.0 top from the
 unchanged 1.0 scripts, ran the ECO on the routed top, built the hand-off
 views of 1.0 and 1.1, ran the sign-off command with its release bars on
 the partition and then on the top and the ECO'd top side by side, and ran
@@ -20,18 +20,18 @@ its first 21 minutes (run ``ci_time``).
 
 The netlists, DEF files and parasitics of all three levels, and the ECO's
 synthesized netlist, are byte-identical to those of the development build
-of run ``eco_parity``. The state of the run at 07:45 is listed below.
+of run ``eco_parity``. The state of the run at 07:55 is listed below.
 
 ==============  ==================================================================
-Level           State at 07:45
+Level           State at 07:55
 ==============  ==================================================================
 lsdm_part       SIGNOFF PASS with the release bars, 29 checks passed, record
                 17 of 17 within 2%
 lsdm_top        SIGNOFF PASS with the release bars, 30 checks passed, record
                 19 of 19 within 2%
-lsdm_top_eco    27 checks passed (among them frozen, equiv, rtl, bench, coverage,
-                mutants, gatesim, slack, power, ir and lvs), none failed, drc,
-                faults and the project checks still running
+lsdm_top_eco    30 checks passed (among them frozen, equiv, rtl, bench, coverage,
+                mutants, gatesim, slack, power, ir, lvs, drc, levels and goals),
+                none failed, the planted faults and the record still running
 ==============  ==================================================================
 
 ::
@@ -41,6 +41,8 @@ lsdm_top_eco    27 checks passed (among them frozen, equiv, rtl, bench, coverage
    PASS  frozen       7 of 7 items passed, 191 s
    PASS  equiv        6 of 6 items passed, 319 s
    PASS  mutants      2 of 2 items passed, 3751 s
+   PASS  drc          3 of 3 items passed, 5816 s
+   PASS  goals        6 of 6 items passed, 0 s
 
 2 Own checks
 ============
