@@ -88,8 +88,8 @@ ca79258 and the bench of commit c5fc18c. Its sign-off ran in parts with
 ``--only``: the logic, timing and layout checks without DRC, then the bench,
 power, IR drop and levels, and then the function checks. DRC, the mutants
 and the planted faults of the ECO level ran only in the release run of
-1.1. The before-and-after figures are listed below. Before is run
-``release`` (release 1.0).
+1.1, where they passed (run ``release_1_1``). The before-and-after
+figures are listed below. Before is run ``release`` (release 1.0).
 
 ==========================================  ==============  ==============
 Figure                                      1.0 (release)   ECO (eco_parity)
@@ -208,7 +208,8 @@ schema), so its start is the 1.0 final DEF.
   ``equiv`` and ``rtl`` proofs above, which compare in functional mode only.
   Scan mode rests on the shift through every chain.
 * On the development build, DRC, the mutants and the planted faults of the
-  ECO level were not run. They ran in the release run of 1.1.
+  ECO level were not run. They ran and passed in the release run of 1.1
+  (run ``release_1_1``).
 * The sign-off now simulates the 256x32 SRAM by the testbench's model,
   which carries the bit flip, at every level. Its storage and read logic
   were compared with the kit model of ``rtl/macros`` by reading them, and

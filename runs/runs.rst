@@ -280,7 +280,7 @@ constraints. A dash marks a figure that the stage does not give.
      - \-
      - 3,182
      - 18,626
-   * - release_1_1, partition
+   * - release_1_1 first attempt, partition
      - c5fc18c
      - lsdm_part
      - make signoff --release, clean checkout, SIGNOFF PASS
@@ -291,7 +291,7 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 7,251
      - 30,341 synthesized
-   * - release_1_1, top
+   * - release_1_1 first attempt, top
      - c5fc18c
      - lsdm_top
      - make signoff --release, clean checkout, SIGNOFF PASS
@@ -302,3 +302,36 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,168
      - 18,517
+   * - release_1_1, partition
+     - a053d76
+     - lsdm_part
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 7,251
+     - 30,341 synthesized
+   * - release_1_1, top
+     - a053d76
+     - lsdm_top
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,168
+     - 18,517
+   * - release_1_1, ECO'd top
+     - a053d76
+     - lsdm_top_eco
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +24.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,182
+     - 18,626
