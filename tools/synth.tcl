@@ -65,7 +65,12 @@ set box_words {}
 foreach box $boxes {
   lappend box_words -blackbox $box
 }
-read_rtl -top $top {*}$box_words {*}$files
+# The lane count of a derivative comes in as a define
+set define_words {}
+foreach define [dict get $setting defines] {
+  lappend define_words -define $define
+}
+read_rtl -top $top {*}$define_words {*}$box_words {*}$files
 link_design
 
 # Instantiated clock gates stay, including those that are always enabled.

@@ -19,6 +19,7 @@ synthesize = $(SYNTH) --run-record $(2)/synth.run.json $(SYNTH_SCRIPT) \
   top '$(1)' \
   out '$(2)' \
   files '$(strip $(3))' \
+  defines '$(SYNTH_DEFINES)' \
   sdc '$(strip $(4))' \
   sdc_dir '$(SIGNOFF_SDC_DIR)' \
   boxes '$(strip $(5))' \
