@@ -8,7 +8,20 @@ SHELL := bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
-BUILD ?= build
+# Lanes of a partition. 3 builds releases 1.0 and 1.1 under build/, and 4 the
+# derivative of release 2.0 under build/l4, from the same RTL.
+LANES ?= 3
+ifeq ($(LANES),3)
+BUILD         ?= build
+LEVEL_SUFFIX  :=
+SYNTH_DEFINES :=
+else ifeq ($(LANES),4)
+BUILD         ?= build/l4
+LEVEL_SUFFIX  := _l4
+SYNTH_DEFINES := LSDM_LANES=4
+else
+$(error LANES is 3 or 4, not $(LANES))
+endif
 
 # make alone builds every hand-off view of both levels, and those of the
 # ECO'd top of release 1.1
@@ -27,13 +40,20 @@ json_words = $(or $(shell python3 -c 'import functools, json, sys; \
   print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2)), \
   $(error cannot read $(2) from $(1)))
 
-PART_DESIGN := designs/lsdm_part.json
-TOP_DESIGN  := design.json
+PART_DESIGN := designs/lsdm_part$(LEVEL_SUFFIX).json
+TOP_DESIGN  := $(if $(LEVEL_SUFFIX),designs/lsdm_top$(LEVEL_SUFFIX).json,design.json)
 PART_FILES  := $(call json_words,$(PART_DESIGN),files)
 TOP_FILES   := $(call json_words,$(TOP_DESIGN),files)
 
 PART_DIR := $(BUILD)/lsdm_part
 TOP_DIR  := $(BUILD)/lsdm_top
+
+# Layout settings of each level. The derivative's files take the 1.x
+# settings and change only the values that follow the lane count.
+PART_SETTINGS       := flow/partition_settings$(LEVEL_SUFFIX).tcl
+TOP_SETTINGS        := flow/top_settings$(LEVEL_SUFFIX).tcl
+PART_ROUTE_SETTINGS := flow/partition_route_settings$(LEVEL_SUFFIX).tcl
+TOP_ROUTE_SETTINGS  := flow/top_route_settings$(LEVEL_SUFFIX).tcl
 
 PART_SDC := constraints/lsdm_part.func.sdc
 TOP_SDC  := constraints/lsdm_top.func.sdc
@@ -65,7 +85,7 @@ endef
 .PHONY: FORCE all
 FORCE:
 
-all: views views-eco
+all: views $(if $(LEVEL_SUFFIX),,views-eco)
 
 # =============================================================================
 # Layout
@@ -114,7 +134,11 @@ $(PART_NETLIST): $(PART_DIR)/synth.stamp
 # The top is built with the partition as a black box, timed by its slow view
 TOP_BOX_LIBERTY = $(PART_VIEW_SLOW)
 
-$(TOP_DIR)/synth.stamp: $(TOP_BOX_LIBERTY) FORCE
+# The derivative's top takes the control unit of release 1.1 from the
+# patched copy
+TOP_SOURCES := $(if $(LEVEL_SUFFIX),$(ECO_SRC)/applied)
+
+$(TOP_DIR)/synth.stamp: $(TOP_BOX_LIBERTY) $(TOP_SOURCES) FORCE
 	$(call stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW) $(MACRO_LIBERTY) \
 	  $(TOP_BOX_LIBERTY), \
 	  $(call synthesize,lsdm_top,$(TOP_DIR),$(TOP_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY)) $(SYNTH_VERSION))

@@ -7,17 +7,18 @@
 # ECO level's design (designs/lsdm_top_eco.json) names.
 
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SRC     := $(BUILD)/eco/src
+# The derivative builds from the same copy, which its design names
+ECO_SRC     := $(if $(LEVEL_SUFFIX),build/eco/src,$(BUILD)/eco/src)
 ECO_COPIED  := rtl tb tests model
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
-$(BUILD)/eco/src.stamp: FORCE
+$(ECO_SRC).stamp: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_PATCHES))
 
 # Each patch must apply cleanly, without fuzz, to the released files.
-$(ECO_SRC)/applied: $(BUILD)/eco/src.stamp
+$(ECO_SRC)/applied: $(ECO_SRC).stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/

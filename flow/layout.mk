@@ -25,12 +25,12 @@ layout_env = LAYOUT_THREADS=$(TOOL_THREADS) \
   LAYOUT_RC=$(RC_SETTINGS) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-PART_LAYOUT_ENV = $(call layout_env,lsdm_part,$(PART_DIR),flow/partition_settings.tcl, \
+PART_LAYOUT_ENV = $(call layout_env,lsdm_part,$(PART_DIR),$(PART_SETTINGS), \
   $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(LIBERTY_SLOW) $(MACRO_LIBERTY))
 
 # The top sees the partition through its abstract and its slow timing view
 PART_ABSTRACT := $(PART_DIR)/lsdm_part.lef
-TOP_LAYOUT_ENV = $(call layout_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
+TOP_LAYOUT_ENV = $(call layout_env,lsdm_top,$(TOP_DIR),$(TOP_SETTINGS), \
   $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT), \
   $(LIBERTY_SLOW) $(MACRO_LIBERTY) $(PART_VIEW_SLOW))
 
@@ -101,10 +101,10 @@ $(2)/$(1).placed.png: $(2)/5_placed.odb flow/picture.tcl
 endef
 
 $(eval $(call layout_stages,lsdm_part,$(PART_DIR),PART_LAYOUT_ENV,flow/partition_floorplan.tcl, \
-  flow/partition_grid.tcl,flow/partition_settings.tcl,$(PART_NETLIST) $(PART_SDC)))
+  flow/partition_grid.tcl,$(PART_SETTINGS),$(PART_NETLIST) $(PART_SDC)))
 
 $(eval $(call layout_stages,lsdm_top,$(TOP_DIR),TOP_LAYOUT_ENV,flow/top_floorplan.tcl, \
-  flow/top_grid.tcl,flow/top_settings.tcl,$(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT) \
+  flow/top_grid.tcl,$(TOP_SETTINGS),$(TOP_NETLIST) $(TOP_SDC) $(PART_ABSTRACT) \
   $(PART_VIEW_SLOW) $(wildcard $(LAYOUT_HOOKS)/top_*.tcl)))
 
 # Abstract of the placed partition, for floorplanning the top
@@ -158,9 +158,9 @@ refused = mkdir -p $(BUILD)/floorplan_bad && status=0; \
 check-floorplan: $(PART_DIR)/5_placed.odb $(TOP_DIR)/5_placed.odb
 	$(call refused,partition,placed.def)
 	$(call refused,top,top_placed.def)
-	$(CHECK_FLOORPLAN) --level partition --settings flow/partition_settings.tcl \
+	$(CHECK_FLOORPLAN) --level partition --settings $(PART_SETTINGS) \
 	  --floorplan $(PART_DIR)/2_scan.def --def $(PART_DIR)/5_placed.def --lef $(KIT_LEFS)
-	$(CHECK_FLOORPLAN) --level top --settings flow/top_settings.tcl \
+	$(CHECK_FLOORPLAN) --level top --settings $(TOP_SETTINGS) \
 	  --floorplan $(TOP_DIR)/2_scan.def --def $(TOP_DIR)/5_placed.def --lef $(KIT_LEFS) $(PART_ABSTRACT)
 
 # =============================================================================
@@ -182,16 +182,16 @@ route_env = $(call layout_env,$(1),$(2),$(3),$(4),$(5),$(6),) \
   LAYOUT_LIBERTY_FAST='$(LIBERTY_FAST) $(MACRO_LIBERTY) $(strip $(11))' \
   LAYOUT_RCX=$(RCX_RULES)
 
-PART_ROUTE_ENV = $(call route_env,lsdm_part,$(PART_DIR),flow/partition_settings.tcl, \
-  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),flow/partition_route_settings.tcl,slow fast)
-part_view_env = $(call route_env,lsdm_part,$(PART_DIR),flow/partition_settings.tcl, \
-  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),flow/partition_route_settings.tcl,$(1))
+PART_ROUTE_ENV = $(call route_env,lsdm_part,$(PART_DIR),$(PART_SETTINGS), \
+  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(PART_ROUTE_SETTINGS),slow fast)
+part_view_env = $(call route_env,lsdm_part,$(PART_DIR),$(PART_SETTINGS), \
+  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(PART_ROUTE_SETTINGS),$(1))
 
 # The top times the partition by its views, slow for setup and fast for hold.
 PART_VIEW_TYPICAL ?= $(PART_DIR)/lsdm_part.typical.lib
 PART_VIEW_FAST    ?= $(PART_DIR)/lsdm_part.fast.lib
-TOP_ROUTE_ENV = $(call route_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
-  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,slow fast, \
+TOP_ROUTE_ENV = $(call route_env,lsdm_top,$(TOP_DIR),$(TOP_SETTINGS), \
+  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),$(TOP_ROUTE_SETTINGS),slow fast, \
   $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
 
 # $(call route_stage,DIR,ENV,STAGE,PREVIOUS,SCRIPT,INPUTS)
@@ -220,14 +220,14 @@ $(call route_stage,$(1),$(2),final,10_eco,flow/final.tcl,$(4))
 endef
 
 PART_ECO_ENV = $(call part_view_env,fast)
-TOP_ECO_ENV = $(call route_env,lsdm_top,$(TOP_DIR),flow/top_settings.tcl, \
-  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,fast, \
+TOP_ECO_ENV = $(call route_env,lsdm_top,$(TOP_DIR),$(TOP_SETTINGS), \
+  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),$(TOP_ROUTE_SETTINGS),fast, \
   $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
 
 $(eval $(call route_stages,$(PART_DIR),PART_ROUTE_ENV,PART_ECO_ENV, \
-  flow/partition_settings.tcl flow/partition_route_settings.tcl $(PART_SDC)))
+  $(PART_SETTINGS) $(PART_ROUTE_SETTINGS) $(PART_SDC)))
 $(eval $(call route_stages,$(TOP_DIR),TOP_ROUTE_ENV,TOP_ECO_ENV, \
-  flow/top_settings.tcl flow/top_route_settings.tcl $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)))
+  $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)))
 
 $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef: $(PART_DIR)/final.odb ;
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;

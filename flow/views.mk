@@ -24,8 +24,8 @@ VIEW_CHECK   := python3 scripts/check_views.py
 # =============================================================================
 
 # Views of the top at one corner read the partition's view of that corner.
-top_view_env = $(call route_env,lsdm_top,$(VIEW_TOP_DIR),flow/top_settings.tcl, \
-  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),flow/top_route_settings.tcl,$(1), \
+top_view_env = $(call route_env,lsdm_top,$(VIEW_TOP_DIR),$(TOP_SETTINGS), \
+  $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),$(TOP_ROUTE_SETTINGS),$(1), \
   $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
 
 # $(call view_env,LEVEL,CORNER)
@@ -43,7 +43,7 @@ VIEW_COMMON := $(ROUTE_COMMON) flow/views.tcl
 # One session a corner, as for the partition
 $(VIEW_TOP_DIR)/views.%.stamp: $(VIEW_TOP_DIR)/final.odb $(PART_DIR)/lsdm_part.%.lib FORCE
 	$(call stamp,$@,$(VIEW_TOP_DIR)/final.odb $(VIEW_TOP_DIR)/final.spef $(PART_DIR)/lsdm_part.$*.lib $(TOP_SDC) \
-	  $(VIEW_COMMON) flow/top_settings.tcl flow/top_route_settings.tcl, \
+	  $(VIEW_COMMON) $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS), \
 	  $(call top_view_env,$*) $(ROUTER_VERSION))
 
 $(VIEW_TOP_DIR)/lsdm_top.%.lib: $(VIEW_TOP_DIR)/views.%.stamp
@@ -128,7 +128,7 @@ $(PART_VIEWS)/lsdm_part.lef: $(PART_ABSTRACT)
 	mkdir -p $(PART_VIEWS) && cp -f $< $@
 
 $(TOP_VIEWS)/lsdm_top.lef.stamp: $(VIEW_TOP_DIR)/final.odb FORCE
-	$(call stamp,$@,$(VIEW_TOP_DIR)/final.odb flow/top_abstract.tcl flow/top_settings.tcl $(LAYOUT_COMMON), \
+	$(call stamp,$@,$(VIEW_TOP_DIR)/final.odb flow/top_abstract.tcl $(TOP_SETTINGS) $(LAYOUT_COMMON), \
 	  $(call top_view_env,slow) $(ROUTER_VERSION))
 
 $(TOP_VIEWS)/lsdm_top.lef: $(TOP_VIEWS)/lsdm_top.lef.stamp

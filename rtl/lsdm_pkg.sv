@@ -2,10 +2,15 @@
 // lsdm_pkg.sv    Shared sizes, table formats and register map
 // ----------------------------------------------------------------------------
 
+// Lanes of a partition: 3 for releases 1.0 and 1.1, 4 for the derivative
+`ifndef LSDM_LANES
+`define LSDM_LANES 3
+`endif
+
 package lsdm_pkg;
 
   // Sizes
-  localparam int LANES              = 3;
+  localparam int LANES              = `LSDM_LANES;
   localparam int CONTEXTS           = 4 * LANES;
   localparam int CONTEXT_BITS       = 4;
   localparam int PARTITIONS         = 8;
@@ -21,9 +26,11 @@ package lsdm_pkg;
   localparam int RECIP_SHIFT = 30;
   localparam int COUNT_BITS  = 9;
 
-  // Scan chains
-  localparam int PART_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS  = 4;
+  // Scan chains. The block keeps its 100 scan ports at four lanes, and the
+  // partition gives one of its chains to the top, so that every top chain
+  // keeps room for ECO flops.
+  localparam int PART_SCAN_CHAINS = (LANES > 3) ? 11 : 12;
+  localparam int TOP_SCAN_CHAINS  = (LANES > 3) ? 12 : 4;
   localparam int SCAN_CHAINS      = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Composition entry, low word

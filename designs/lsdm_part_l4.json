@@ -1,0 +1,93 @@
+{
+  "top": "lsdm_part",
+  "files": [
+    "rtl/lsdm_pkg.sv",
+    "rtl/lsdm_clock_gate.sv",
+    "rtl/lsdm_sram_256x32.sv",
+    "rtl/lsdm_sram_128x64.sv",
+    "rtl/lsdm_part_input_buffer.sv",
+    "rtl/lsdm_lookup.sv",
+    "rtl/lsdm_bit_store.sv",
+    "rtl/lsdm_step.sv",
+    "rtl/lsdm_lane.sv",
+    "rtl/lsdm_gather.sv",
+    "rtl/lsdm_reorder.sv",
+    "rtl/lsdm_part.sv"
+  ],
+  "inc": [],
+  "defines": [
+    "LSDM_LANES=4"
+  ],
+  "clocks": [
+    {
+      "port": "dsp_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "dsp_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lsdm_tb",
+    "files": [
+      "rtl/lsdm_sync.sv",
+      "rtl/lsdm_reset.sv",
+      "rtl/lsdm_reg_port.sv",
+      "build/eco/src/rtl/lsdm_control.sv",
+      "rtl/lsdm_splitter_counts.sv",
+      "rtl/lsdm_splitter.sv",
+      "rtl/lsdm_spine_row.sv",
+      "rtl/lsdm_assembler.sv",
+      "rtl/lsdm_top.sv",
+      "build/eco/src/tb/lsdm_fault_pkg.sv",
+      "build/eco/src/tb/lsdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/l4"
+    ],
+    "seconds": 12,
+    "instance": "dut.g_part[0].u_part",
+    "plusargs": [
+      "+test=basic +seed=1 +cases=tests/cases/l4",
+      "+test=basic +seed=7 +cases=tests/cases/l4",
+      "+test=workload +cases=tests/cases/l4",
+      "+test=stalls +seed=3 +cases=tests/cases/l4",
+      "+test=modeswitch +seed=4 +cases=tests/cases/l4",
+      "+test=resets +seed=5 +cases=tests/cases/l4",
+      "+test=resets +seed=6 +rounds=3 +cases=tests/cases/l4",
+      "+test=registers +seed=11 +cases=tests/cases/l4",
+      "+test=backpressure +seed=12 +cases=tests/cases/l4",
+      "+test=reset_window +seed=13 +cases=tests/cases/l4",
+      "+test=parity +seed=14 +cases=tests/cases/l4",
+      "+test=parity_source +seed=15 +cases=tests/cases/l4"
+    ],
+    "defines": [
+      "LSDM_LANES=4"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lsdm_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tech.mk",
+    "sdc": [
+      "constraints/lsdm_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
