@@ -93,28 +93,48 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(PART_DIR)/final.gds flow/gds_merge.
 final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 
 # =============================================================================
-# Partition kept as in 1.0
+# Levels kept as in their releases
 # =============================================================================
 
-# The check must refuse a partition netlist with one byte changed before its
-# verdict on the build counts.
-PART_FROZEN       := $(PYTHON_EXE) scripts/check_part_frozen.py --record eco/lsdm_part_1.0.sha256
-PART_FROZEN_BAD   := $(BUILD)/eco/part_frozen_bad
-PART_FROZEN_FILES  = $(shell awk '!/^\#/ { print $$3 }' eco/lsdm_part_1.0.sha256)
+# The built files of the partition and the top of 1.0 and of the ECO'd top of
+# 1.1 against the hashes recorded in eco/, one record a level. Each check must
+# refuse a copy of the build with the level's routed netlist changed by one
+# byte, on a FAIL line for that netlist, before its verdict on the build
+# counts.
+FROZEN_CHECK := $(PYTHON_EXE) scripts/check_part_frozen.py
+PART_FROZEN  := eco/lsdm_part_1.0.sha256
+TOP_FROZEN   := eco/lsdm_top_1.0.sha256
+ECO_FROZEN   := eco/lsdm_top_eco_1.1.sha256
 
-.PHONY: part-frozen
-part-frozen: $(addprefix $(BUILD)/,$(PART_FROZEN_FILES))
-	rm -rf $(PART_FROZEN_BAD)
-	for path in $(PART_FROZEN_FILES); do \
-	  mkdir -p $(PART_FROZEN_BAD)/$$(dirname $$path) && ln -s $(abspath $(BUILD))/$$path $(PART_FROZEN_BAD)/$$path; \
-	done
-	rm $(PART_FROZEN_BAD)/lsdm_part/final.v
-	sed '0,/^module /s//module  /' $(BUILD)/lsdm_part/final.v > $(PART_FROZEN_BAD)/lsdm_part/final.v
-	status=0; $(PART_FROZEN) --root $(PART_FROZEN_BAD) > $(PART_FROZEN_BAD).log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then cat $(PART_FROZEN_BAD).log; \
-	  echo "part-frozen: the bad case was not refused (exit $$status)"; exit 1; fi; \
-	echo "part-frozen: the bad case was refused: $$(grep -m 1 ^FAIL $(PART_FROZEN_BAD).log)"
-	$(PART_FROZEN) --root $(BUILD)
+# $(call frozen_files,RECORD): the record's paths, from the build folder
+frozen_files = $(shell awk '!/^\#/ { print $$3 }' $(1))
+
+# $(call frozen_check,NAME,RECORD,LEVEL ARGUMENTS,NETLIST): the copy with
+# NETLIST changed refused, then the build judged
+define frozen_check
+rm -rf $(BUILD)/eco/$(1)_bad
+for path in $(call frozen_files,$(2)); do \
+  mkdir -p $(BUILD)/eco/$(1)_bad/$$(dirname $$path) && ln -s $(abspath $(BUILD))/$$path $(BUILD)/eco/$(1)_bad/$$path; \
+done
+rm $(BUILD)/eco/$(1)_bad/$(4)
+sed '0,/^module /s//module  /' $(BUILD)/$(4) > $(BUILD)/eco/$(1)_bad/$(4)
+status=0; $(FROZEN_CHECK) --record $(2) $(3) --root $(BUILD)/eco/$(1)_bad > $(BUILD)/eco/$(1)_bad.log 2>&1 || status=$$?; \
+if [ $$status -ne 1 ] || ! grep -m 1 ^FAIL $(BUILD)/eco/$(1)_bad.log | grep -q '^FAIL $(4):'; then \
+  cat $(BUILD)/eco/$(1)_bad.log; echo "$(subst _,-,$(1)): the bad case was not refused on $(4) (exit $$status)"; exit 1; fi; \
+echo "$(subst _,-,$(1)): the bad case was refused: $$(grep -m 1 ^FAIL $(BUILD)/eco/$(1)_bad.log)"
+$(FROZEN_CHECK) --record $(2) $(3) --root $(BUILD)
+endef
+
+.PHONY: part-frozen top-frozen eco-frozen
+part-frozen: $(addprefix $(BUILD)/,$(call frozen_files,$(PART_FROZEN)))
+	$(call frozen_check,part_frozen,$(PART_FROZEN),,lsdm_part/final.v)
+
+top-frozen: $(addprefix $(BUILD)/,$(call frozen_files,$(TOP_FROZEN)))
+	$(call frozen_check,top_frozen,$(TOP_FROZEN),--level top --release 1.0,lsdm_top/final.v)
+
+# The ECO's timing views and the views of 1.1 are made by views-eco
+eco-frozen: views-eco $(ECO_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+	$(call frozen_check,eco_frozen,$(ECO_FROZEN),--level "ECO'd top" --release 1.1,lsdm_top_eco/final.v)
 
 # =============================================================================
 # Own checks on the ECO'd top
@@ -195,7 +215,7 @@ pin-order-eco: views-eco $(TOP_DIR)/final.def $(TOP_ABSTRACT) $(TOP_DIR)/final.v
 # make signoff runs it beside the top's, with the ECO's own checks, and the
 # IR split of the partition and the ECO'd top after both reports exist.
 ECO_FINAL := $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
-ECO_OWN_CHECKS := part-frozen scan-check-eco reset-x-eco flat-timing-eco clock-slew-eco latency-eco \
+ECO_OWN_CHECKS := part-frozen top-frozen eco-frozen scan-check-eco reset-x-eco flat-timing-eco clock-slew-eco latency-eco \
   slvt-share-eco check-256x64-eco views-check-eco pin-order-eco
 
 .PHONY: signoff-eco ir-split-eco

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_part_frozen.py    Partition files against their 1.0 hashes
+# check_part_frozen.py    Built files of the three levels against their release hashes
 # -----------------------------------------------------------------------------
-"""Compare the partition's built files with the hashes recorded for 1.0.
+"""Compare a level's built files with the hashes recorded for its release.
 
-Each line of the record holds a hash, a kind and a path. Kind 'file' hashes
-the bytes. Kind 'gds' hashes the geometry (every cell's shapes on every
-layer, and every placement), since the GDS writer stamps a date. With
---write the record is made from the files instead.
+It covers the three released levels, each with a record of its own in eco/:
+the partition and the top of release 1.0 and the ECO'd top of release 1.1.
+Each line of a record holds a hash, a kind and a path from the build folder.
+Kind 'file' hashes the bytes. Kind 'gds' hashes the geometry (every cell's
+shapes on every layer, and every placement), since the GDS writer stamps a
+date. --level and --release name the level and its release in the verdict.
+With --write the record is made from the files instead, below the --header
+lines given.
 """
 
 import argparse
@@ -56,18 +60,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--record", required=True, help="the recorded hashes")
     parser.add_argument("--root", default=".", help="folder that the record's paths start from")
+    parser.add_argument("--level", default="partition", help="the level that the record covers")
+    parser.add_argument("--release", default="1.0", help="the release that the record holds")
     parser.add_argument("--write", nargs="*", metavar="KIND:PATH",
                         help="make the record from these files instead of checking")
+    parser.add_argument("--header", action="append", default=[], metavar="LINE",
+                        help="comment line at the head of a written record")
     args = parser.parse_args()
     root = Path(args.root)
 
     if args.write is not None:
-        lines = []
+        lines = [f"# {line}" for line in args.header]
         for item in args.write:
             kind, path = item.split(":", 1)
+            if kind not in ("file", "gds"):
+                print(f"FAIL {item}: kind {kind} is neither file nor gds")
+                return 1
             lines.append(f"{measure(kind, root / path)}  {kind:4}  {path}")
         Path(args.record).write_text("\n".join(lines) + "\n")
-        print(f"check_part_frozen: {len(lines)} hashes written to {args.record}")
+        print(f"check_part_frozen: {len(args.write)} hashes written to {args.record}")
         return 0
 
     entries = []
@@ -92,11 +103,11 @@ def main():
             continue
         found = measure(kind, full)
         if found != expected:
-            print(f"FAIL {path}: {kind} hash {found[:16]} differs from 1.0 {expected[:16]}")
+            print(f"FAIL {path}: {kind} hash {found[:16]} differs from {args.release} {expected[:16]}")
             failures += 1
         else:
             print(f"pass {path}: {kind} hash {found[:16]}")
-    print(f"check_part_frozen: {len(entries) - failures} of {len(entries)} partition files as in 1.0")
+    print(f"check_part_frozen: {len(entries) - failures} of {len(entries)} {args.level} files as in {args.release}")
     return 1 if failures else 0
 
 
