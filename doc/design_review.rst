@@ -358,3 +358,73 @@ from the partition pins are no longer than the 1.0 paths into ``FLAGS``.
      - Bench run ``parity_source``: the failing order with an error between
        the two clears, and the stated order, which keeps the second error
        visible.
+
+7 Review of derivative 2.0
+==========================
+
+The change of derivative 2.0, four lanes in each partition (specification,
+section 12), was reviewed against the requirements. The findings and their
+answers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The bench and cases of release 1.x cannot measure four lanes. A
+       round is then 1,024 beats, and the released workload case has 480
+       blocks (3,840 beats), so the bench counts three rounds, stops on its
+       minimum of four and never prints ``FIGURE amps_per_cycle``. The
+       uneven case has 1,548 blocks, 96 groups of 16 and 12 more. The last
+       group of partition 0 waits for four pending slots that never fill,
+       and 96 beats never arrive. The 1.0 bench also expects a write to
+       0x0005 to set ``FLAGS.unmapped``, which ``PARITY_SOURCE`` ends.
+     - high
+     - The derivative runs the locked bench of release 1.1 unchanged, with
+       cases of its own in ``tests/cases/l4`` that the model generates at
+       four lanes. They hold whole groups of 16 blocks, a sustained
+       workload of at least four output rounds of 1,024 beats, and uneven
+       contexts chosen again (specification, section 12.3).
+     - The sign-off's bench on ``lsdm_part_l4`` and ``lsdm_top_l4`` with the
+       l4 cases, and the top's goal ``bench_amps_per_cycle`` >= 32.
+   * - D2
+     - Read as a bound on the routed netlist, the ceiling of 45,000 cells
+       a partition fails at four lanes. Release 1.x grew from 30,341 synthesized to 39,139 routed partition
+       cells (1.29 times, run ``release``), so a four-lane partition of
+       about 39,700 cells at synthesis would be about 51,000 routed, above
+       the ceiling.
+     - low
+     - The ceilings of 45,000 a partition and 26,000 for the top's own
+       logic bound the synthesized netlist, and the sign-off's size check
+       allows 1.5 times (specification, section 12.3). About 10,240
+       bit-store flops each carry a polarity inverter, since the scan flop
+       has an inverted output only. Writing the stores from one inverted
+       copy of their shared write bus would save most of them, and this is
+       left as area recovery.
+     - Cell count at the first synthesis of each derivative level (run
+       ``first_synthesis_l4``), and the sign-off's size check.
+   * - D3
+     - A count of 22 blocks at three lanes divides the chip's 512
+       amplitudes a cycle by 24 a block and rounds up. Each stream is served by blocks
+       of its own, so a stream of 128 amplitudes a cycle needs six blocks
+       (5.33 rounded up) and the chip 24. The derivative then saves eight
+       blocks, not six.
+     - low
+     - Blocks are counted for each stream, 24 at three lanes and 16 at four
+       (specification, sections 1 and 12.2).
+     - The README's comparison table of three and four lanes.
+   * - D4
+     - CI took 21 min 22 s with releases 1.0 and 1.1, above its aim of 20
+       minutes, and its time is set by the top's function checks (1,250 s,
+       run ``ci_time``). The derivative's function checks and layout steps
+       added to the same lanes would lengthen it further.
+     - low
+     - The derivative's steps run in CI lanes of their own, beside those of
+       releases 1.0 and 1.1.
+     - CI's derivative lanes, and the CI time of the first landing with the
+       derivative (run ``ci_time``).

@@ -151,14 +151,51 @@ Buffer swap to first amplitude at map_data     6       8 at most
 ======
 
 Scan is full. The block has 100 chains, each in one clock domain, with one
-``scan_in`` and one ``scan_out`` bit each. Chains 0 to 95 are the
-partitions' (12 each, 984 or 985 flops), chains 96 to 98 the top's own on
-``dsp_clk`` and chain 99 the top's on ``reg_clk``, with at most 1,482
-flops. ``scan_en`` high shifts every chain and opens every clock gate. Shift
-is timed at 100 MHz on both clocks, with 4 ns outside each port. The kit's
-scan flops have an inverted output only, so a chain inverts its data at
-every flop, and the test program follows the chain lists that the layout
-writes (``reports/scan_chains.txt`` of each level).
+``scan_in`` and one ``scan_out`` bit each. ``scan_en`` high shifts every
+chain and opens every clock gate. Shift is timed at 100 MHz on both clocks,
+with 4 ns outside each port. The kit's scan flops have an inverted output
+only, so a chain inverts its data at every flop, and the test program
+follows the chain lists that the layout writes (``reports/scan_chains.txt``
+of each level).
+
+The chains are numbered as listed below. The four-lane derivative keeps the
+100 ports and gives one chain of each partition to the top
+(specification, section 12.7).
+
+==============  ===========================  ==============  ==============
+Release         Partition p                  Top, dsp_clk    Top, reg_clk
+==============  ===========================  ==============  ==============
+1.0 and 1.1     12p to 12p + 11 (0 to 95)    96 to 98        99
+2.0             11p to 11p + 10 (0 to 87)    88 to 98        99
+==============  ===========================  ==============  ==============
+
+Every chain holds at most 1,500 flops, and the room that is left on a chain
+takes the scan flops of a later ECO. The flops and the free room of every
+chain are listed below.
+
+=======  ============  ========  ===================  ===============  =======================
+Release  Chains        Clock     Flops                Free             Source
+=======  ============  ========  ===================  ===============  =======================
+1.0      0 to 95       dsp_clk   984 or 985           515 or 516       run ``release``
+1.0      96            dsp_clk   1,481                19               run ``release``
+1.0      97, 98        dsp_clk   1,482                18               run ``release``
+1.0      99            reg_clk   89                   1,411            run ``release``
+1.1      0 to 95       dsp_clk   984 or 985           515 or 516       run ``release``
+1.1      96            dsp_clk   1,481                19               run ``eco_parity``
+1.1      97            dsp_clk   1,482                18               run ``eco_parity``
+1.1      98            dsp_clk   1,498                2                run ``eco_parity``
+1.1      99            reg_clk   89                   1,411            run ``eco_parity``
+2.0      0 to 87       dsp_clk   1,400 or 1,401       99 or 100        ``build/l4``, scan
+                                                                       stitching
+2.0      88 to 98      dsp_clk   405 or 406           1,094 or 1,095   ``build/l4``, scan
+                                                                       stitching
+2.0      99            reg_clk   89                   1,411            ``build/l4``, scan
+                                                                       stitching
+=======  ============  ========  ===================  ===============  =======================
+
+The longest chain of the 1.1 top, chain 98, holds 1,498 flops, so a further
+ECO on that top has room for two flops on it. Chains 96 and 97 have room for
+19 and 18.
 
 7 Power and estimates
 =====================

@@ -39,7 +39,9 @@ south    ``scan_out``      out   100    scan chain outputs
 
 Scan chains 0 to 95 belong to the partitions, 12 each, with partition p on
 chains 12p to 12p + 11. Chains 96 to 98 are the top's chains on ``dsp_clk``
-and chain 99 is its chain on ``reg_clk``.
+and chain 99 is its chain on ``reg_clk``. The four-lane derivative 2.0 keeps
+the 100 ports with partition p on chains 11p to 11p + 10, the top's
+``dsp_clk`` chains on 88 to 98 and its ``reg_clk`` chain on 99.
 
 2 Register port
 ===============
@@ -88,6 +90,10 @@ Address                        Name           Type  Contents
 0x1000 + 2 x row + 1           COMP_HIGH      RW    high word; a write commits the row
 0x2000 + t                     INTERVAL       RW    interval entry of step t, 0 to 255
 =============================  =============  ====  ==========================================
+
+``INFO`` reads 0x0000_1403 in releases 1.0 and 1.1, which have three lanes,
+and 0x0000_1404 in the four-lane derivative 2.0. The derivative keeps the
+rest of the register map of release 1.1.
 
 The register map changed between releases as listed below.
 
@@ -277,6 +283,8 @@ Port                 Dir   Width  Function
 ``scan_in``          in    12     scan chain inputs
 ``scan_out``         out   12     scan chain outputs
 ===================  ====  =====  =================================================
+
+At four lanes ``scan_in`` and ``scan_out`` of the partition are 11 bits wide.
 
 After a reset the splitter holds eight word credits and a free pending slot
 for each context of every partition, and the assembler holds no output

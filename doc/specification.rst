@@ -12,9 +12,13 @@ Lumpsucker-DM specification
 Lumpsucker-DM is the probabilistic-shaping distribution matcher of a 1.2T
 coherent DSP. It cuts the bit stream of the FEC encoder into blocks and turns
 each block into a codeword of 256 two-bit amplitude indices whose composition
-is exactly one of 64 multisets of the active rate mode. The chip carries
-sixteen such blocks, which together shape 136 GBd dual-polarization PCS-64QAM
-as four streams of amplitude indices. Sign bits bypass the block.
+is exactly one of 64 multisets of the active rate mode. The chip shapes
+136 GBd dual-polarization PCS-64QAM as four streams of 128 amplitude indices
+a cycle, and each stream is served by blocks of its own. A block of three
+lanes gives 24 amplitudes a cycle, and a stream needs six of them (5.33
+rounded up), 24 in the chip. The four-lane derivative of section 12 gives
+32, which makes exactly four blocks a stream and 16 in the chip. Sign bits
+bypass the block.
 
 The block is implemented in ASAP7 at 1.0625 GHz (941 ps) and contains eight
 identical hardened partitions (``lsdm_part``) under a top (``lsdm_top``) whose
@@ -38,7 +42,7 @@ Figure                        Value                  Note
 Clock ``dsp_clk``             1.0625 GHz (941 ps)    136 GBd over 128 symbols
 Clock ``reg_clk``             125 MHz                asynchronous
 Partitions                    8                      two rows of four
-Lanes per partition           ``LANES``              3 or 4
+Lanes per partition           ``LANES``              3 in 1.x, 4 in 2.0
 Contexts per partition        4 x ``LANES``          one codeword each
 Codeword length               256 amplitudes         2 bits each
 Throughput                    8 x ``LANES`` ampl.    per ``dsp_clk`` cycle
@@ -629,3 +633,251 @@ reset alone.
 
 The figures of the ECO, such as the cells added and the slack after it, are
 given in its run record (``runs/eco_parity.rst``).
+
+12 Derivative 2.0: four lanes
+=============================
+
+12.1 Change
+-----------
+
+Derivative 2.0 runs four lanes in each partition (``LANES`` = 4). A
+partition then holds 16 contexts and the block 128. With ``map_ready`` held
+high the block gives 32 amplitudes a cycle at ``map_data``, which is a full
+beat in every cycle, and the assembler leaves no idle beat between
+partitions or between rounds. A round is one group in every partition, 128
+blocks or 1,024 beats.
+
+The lane count is a build parameter of the one RTL. The define
+``LSDM_LANES`` sets it, with 3 when none is given, and ``make LANES=4``
+builds the derivative's levels ``lsdm_part_l4`` and ``lsdm_top_l4`` in
+``build/l4``. The derivative builds from the sources of release 1.1, which
+are the 1.0 RTL with the 1.1 patch of the control unit, so it contains
+``PARITY_SOURCE`` at 0x0005 (section 11). Releases 1.0 and 1.1 still build
+from the same checkout, byte-identical to their released netlists.
+
+Inside a partition only the parts that scale with the contexts grow. The
+interval table's one read a step serves four lanes instead of three. The
+bit stores, the gather registers and the staging queue grow by a third,
+from 12 to 16 contexts of ten 64-bit words (10,240 bits of bit store) and
+from 12 to 16 staging words. The reorder bank is exactly full at four
+lanes, because 16 codewords of eight words fill the 128 words of one
+128x64 bank. The memories stay five macros a partition and 40 in the
+block, and no 256x64 is instantiated.
+
+``INFO`` reads ``LANES`` in bits [3:0] and W = 20 in bits [12:8]. It reads
+0x0000_1404 in the derivative (interface specification, section 2.2).
+
+12.2 Main figures
+-----------------
+
+The main figures at three and four lanes are listed below. The three-lane
+figures are those of release 1.0 (run ``release``). The four-lane figures
+are design values or come from the derivative's first synthesis (run
+``first_synthesis_l4``, commit 6a341a1) and the floorplans in ``build/l4``,
+as the last column states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 22 24
+
+   * - Figure
+     - 3 lanes
+     - 4 lanes
+     - Source at 4 lanes
+   * - Contexts, partition and block
+     - 12 and 96
+     - 16 and 128
+     - design
+   * - Amplitudes a cycle, block
+     - 24
+     - 32
+     - design, sign-off goal
+   * - Mean block interval at the splitter
+     - 10.7 cycles
+     - 8 cycles
+     - design
+   * - Beats a round
+     - 768
+     - 1,024
+     - design
+   * - Blocks a stream, blocks in the chip
+     - 6 and 24
+     - 4 and 16
+     - design
+   * - Reorder bank words in use
+     - 96 of 128
+     - 128 of 128
+     - design
+   * - SRAM macros in the block
+     - 40
+     - 40
+     - design
+   * - Partition cells, synthesized
+     - 30,341
+     - 39,834
+     - first_synthesis_l4
+   * - Partition flops
+     - 11,813
+     - 15,407
+     - first_synthesis_l4
+   * - Partition cell area
+     - 5,610.5 um2
+     - 7,369.0 um2
+     - first_synthesis_l4
+   * - Partition SLVT cells, synthesized
+     - 3,375 (11.1%)
+     - 4,671 (11.7%)
+     - first_synthesis_l4
+   * - Top's own cells and flops, synthesized
+     - 10,909 and 4,534
+     - 10,969 and 4,550
+     - first_synthesis_l4
+   * - Partition die
+     - 133.92 x 125.28 um
+     - 149.47 x 138.24 um
+     - ``build/l4`` floorplan
+   * - Block die
+     - 574.99 x 311.04 um
+     - 637.20 x 336.96 um
+     - ``build/l4`` top floorplan
+   * - Static drop share, partition and top
+     - 1% and 2%
+     - 0.8% and 2.2%
+     - design
+   * - Scan chains, partition and top's own
+     - 12 and 4
+     - 11 and 12
+     - design
+
+The four-lane top was synthesized without the partition's timing view, and
+its 16 further flops are those of ``PARITY_SOURCE``. The top's flop count
+does not grow with the lane count.
+
+12.3 Unchanged
+--------------
+
+The items below are the same at four lanes as in release 1.1.
+
+================================  ==============================================================
+Item                              Derivative 2.0
+================================  ==============================================================
+Clocks, modes and resets          as in section 7
+Block ports                       the same names, widths, budgets and edges, with 100 scan ports
+Routing layers                    partition M1 to M6, top M1 to M7 with every third M7 track
+                                  kept free, M8 and M9 for power
+Fixed latencies                   at most 5 and 8 cycles, cycle-identical to the model's
+Scan                              at most 1,500 flops a chain, each chain in one clock domain
+SLVT share                        at most 35% of cells
+Cell ceilings                     45,000 a partition and 26,000 for the top's own logic, on
+                                  the synthesized netlist. The sign-off's size check allows
+                                  1.5 times the ceiling.
+SRAM power                        1.5 mW a macro in the static drop analysis
+Testbench                         the locked testbench of release 1.1, run unchanged
+================================  ==============================================================
+
+The derivative has test cases of its own in ``tests/cases/l4``, which the
+reference model generates at four lanes. Every case holds whole groups of
+16 blocks, the workload case sustains at least four output rounds of 1,024
+beats, and the contexts of the uneven case are chosen again for 16
+contexts. The sign-off of ``lsdm_top_l4`` requires at least 32 amplitudes a
+cycle from the bench (goal ``bench_amps_per_cycle``).
+
+12.4 Partition outline
+----------------------
+
+The partition outline follows from the synthesized area at the starting
+utilization of 53%, counted as in section 8.1, with the core height at 0.94
+of its width as at three lanes. With its 15,407 flops swapped for scan
+flops and the tie cells added, the netlist of run ``first_synthesis_l4``
+takes 8,534.3 um2, and the five macros with their halos take 1,775.7 um2
+(``build/l4``, floorplan log). With the taps these need a core of about
+19,590 um2 at 53%, or 144.4 um wide at the aspect of 0.94. The width is
+rounded to 84 steps of 1.728 um and the height to 62 rows of 2.16 um,
+which gives a core of 145.15 x 133.92 um (19,438.8 um2) and a start a
+little above 53%. The die adds the margin of 2.16 um on every side, as at
+three lanes, and is 149.47 x 138.24 um (20,663 um2). That is 23% more than
+the three-lane die of 16,777 um2, while the cells grow by 31%.
+
+The macros, the pin groups on the south edge, the grid and the routing
+layers are those of section 8.1. The figures after placement are listed
+below (``build/l4``, placement report).
+
+==========================  ====================  ======================
+Figure                      Value                 Note
+==========================  ====================  ======================
+Cells placed                42,864
+Utilization                 54.18%                53% at the outline
+Setup WNS at SS             -13.0 ps              ideal clocks, 28 ps
+                                                  uncertainty, 5% OCV
+Overflow                    0                     at placement
+==========================  ====================  ======================
+
+12.5 Block outline and spine
+----------------------------
+
+The block keeps the floorplan of section 8.2 with the four-lane partitions.
+The channel between partitions is 11.664 um, the largest multiple of the
+partition step of 0.432 um within 12 um. The core is four partitions and
+three channels wide, 4 x 149.47 + 3 x 11.664 = 632.88 um, and the die
+637.20 um with 2.16 um at each side. The core is two partitions and the
+spine high, 2 x 138.24 + 51.84 = 328.32 um, and the die 336.96 um with
+6.48 um at the south edge and 2.16 um at the north. The block is therefore
+637.20 x 336.96 um (214,711 um2), an aspect of 1.89, against 574.99 x
+311.04 um (178,846 um2) and 1.85 at three lanes. The partition's aspect of
+0.94 keeps the block near 2:1. The top's floorplan in ``build/l4`` gives the
+same outline, spine and channels.
+
+The spine height follows from the wires that cross it (section 8.2). At
+four lanes a partition keeps its 84 block-bus pins, 143 register-port pins
+and 66 output pins (``build/l4``, floorplan log), and only its scan pins
+fall from 24 to 22. The scan pins reach the south edge over the south row
+and not along the spine. The spine therefore carries the same wires as at
+three lanes, about 1,200 in all and at most about 850 at one cut (design
+review, section 4), and keeps its height of 51.84 um (24 steps of 2.16 um),
+at which the fence-free global route of run ``top_route`` left no edge over
+capacity. Only the length of the wires grows, with the partition width of
+149.47 um instead of 133.92 um.
+
+The top floorplan raises the spine only where the top's own cells would
+fill more than 45% of it. A spine of 51.84 um along the core of 632.88 um
+holds 14,764 um2 at 45%. The top's own cells take 2,093.2 um2 (``build/l4``,
+top floorplan log), and the spine stays at 51.84 um.
+
+12.6 Power
+----------
+
+The static drop limit stays 3% per rail. It is shared as 0.8% inside a
+partition and 2.2% in the top, against 1% and 2% at three lanes. At three
+lanes the partition measured 0.50% of its share and the top 1.73% of its
+share (run ``release``, estimates). The top's drop is mostly the current of
+the partitions in its M7 straps, which are the grid's highest resistance,
+and the partitions at four lanes draw about a quarter more current
+(estimate). The top therefore takes 0.2 points of the partition's free
+share, and its M7 straps stand a quarter closer together, at 21 reserved
+periods (4.032 um) instead of 28 (5.376 um). The partition grid and the M8
+and M9 straps are those of section 9.
+
+12.7 Scan
+---------
+
+The block keeps its 100 scan ports, and every chain keeps free room for the
+scan flops of a later ECO. A partition at four lanes holds 15,407 flops
+(run ``first_synthesis_l4``), which 12 chains would hold at about 1,284
+each. The top's own 4,550 flops (same run) hold 4,461 on ``dsp_clk`` and 89
+on ``reg_clk``, and the 4,461 would then fill its three
+``dsp_clk`` chains to about 1,487, which leaves 13 flops for an ECO on the
+top. Each partition therefore keeps 11 chains and gives its twelfth to the
+top, which gets 11 ``dsp_clk`` chains and one ``reg_clk`` chain.
+
+The chains are listed below, with partition p on chains 11p to
+11p + 10 (0 to 87 in all). The free room of every chain of releases 1.0,
+1.1 and 2.0 is given in the integration notes, section 6.
+
+===========  ============  ==========  ====================  ===========================
+Chains       Level         Clock       Flops                 Source
+===========  ============  ==========  ====================  ===========================
+11p to       partition p   dsp_clk     1,400 or 1,401        ``build/l4``, scan stitching
+11p + 10
+88 to 98     top           dsp_clk     405 or 406            ``build/l4``, scan stitching
+99           top           reg_clk     89                    ``build/l4``, scan stitching
+===========  ============  ==========  ====================  ===========================
