@@ -40,6 +40,10 @@ json_words = $(or $(shell python3 -c 'import functools, json, sys; \
   print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2)), \
   $(error cannot read $(2) from $(1)))
 
+# Sign-off levels of the lane count
+PART_LEVEL := lsdm_part$(LEVEL_SUFFIX)
+TOP_LEVEL  := lsdm_top$(LEVEL_SUFFIX)
+
 PART_DESIGN := designs/lsdm_part$(LEVEL_SUFFIX).json
 TOP_DESIGN  := $(if $(LEVEL_SUFFIX),designs/lsdm_top$(LEVEL_SUFFIX).json,design.json)
 PART_FILES  := $(call json_words,$(PART_DESIGN),files)
@@ -213,7 +217,7 @@ check-256x64: $(PART_NETLIST) $(TOP_NETLIST)
 
 # The reset simulation must refuse an RTL copy with one reset taken out, at
 # each level, before its verdict on the design counts.
-RESET_X     := python3 tests/reset_x/run_reset_x.py --models $(PLATFORM_DIR)/verilog/stdcell
+RESET_X     := python3 tests/reset_x/run_reset_x.py --models $(PLATFORM_DIR)/verilog/stdcell --lanes $(LANES)
 RESET_X_DIR := $(BUILD)/reset_x
 
 # $(call reset_x_refused,LEVEL)
@@ -248,16 +252,29 @@ reset-x-final: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 
 .PHONY: model bench
 
+# The cases of both lane counts, 3 (releases 1.x) in tests/cases and 4 (the
+# derivative) in tests/cases/l4, each read back by the model's checks at its
+# own lane count
 model:
-	python3 model/gen_cases.py --out tests/cases && python3 model/check_model.py
+	python3 model/gen_cases.py --lanes 3 --out tests/cases && python3 model/check_model.py --lanes 3 --cases tests/cases
+	python3 model/gen_cases.py --lanes 4 --out tests/cases/l4 && python3 model/check_model.py --lanes 4 --cases tests/cases/l4
 
-bench:
-	tb/run_bench.sh
+# At four lanes the locked bench of release 1.1 runs on the derivative's RTL
+# in a copy under $(BUILD)/bench (scripts/bench_copy.py): the files of its
+# design, the l4 cases as the copy's tests/cases and an rtl/files.f with the
+# lane define, which the bench's own run_bench.sh reads. BENCH_RUNS picks runs
+# by a pattern of their plusargs.
+BENCH_RUNS ?=
+BENCH_COPY := python3 scripts/bench_copy.py --design $(TOP_DESIGN) --work $(BUILD)/bench
 
-# The two fixed latencies, measured inside the partitions
+bench: $(if $(LEVEL_SUFFIX),$(ECO_SRC)/applied)
+	$(if $(LEVEL_SUFFIX),$(BENCH_COPY),tb/run_bench.sh) $(BENCH_RUNS)
+
+# The two fixed latencies, measured inside the partitions, against the
+# model's at the lane count
 .PHONY: latency
 latency:
-	tests/latency/run_latency.sh
+	tests/latency/run_latency.sh $(if $(LEVEL_SUFFIX),--lanes $(LANES) --build $(abspath $(BUILD))/tb/latency)
 
 # Protocol assertions. Every planted fault must be caught by its own
 # assertion before the bench runs with the assertions count, in Verilator as
@@ -335,12 +352,12 @@ flat-timing-estimate: $(TOP_DIR)/7_cts.odb $(PART_DIR)/final.odb $(FLAT_TIMING) 
 # Constraints and taps of each level before routing: the partition on its
 # globally placed DEF, the top on its netlist
 early-part: $(PART_DIR)/4_global_place.checked
-	signoff run signoff/lsdm_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
-	  --early $(PART_DIR)/4_global_place.def --out $(BUILD)/signoff/lsdm_part.early
+	signoff run signoff/$(PART_LEVEL).toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	  --early $(PART_DIR)/4_global_place.def --out $(BUILD)/signoff/$(PART_LEVEL).early
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/lsdm_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) \
-	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/lsdm_top.early
+	signoff run signoff/$(TOP_LEVEL).toml -j $(TOOL_THREADS) -D build=$(BUILD) \
+	  --early $(TOP_NETLIST) --out $(BUILD)/signoff/$(TOP_LEVEL).early
 
 # The whole sign-off of each level, the partition first. The layout make file
 # gives the rules for the final database, GDS and views of each level. The
@@ -353,12 +370,12 @@ TOP_FINAL  ?= $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
   $(foreach corner,slow typical fast,$(PART_DIR)/lsdm_part.$(corner).lib)
 
 signoff-part: $(PART_NETLIST) $(PART_FINAL)
-	signoff run signoff/lsdm_part.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/lsdm_part
+	signoff run signoff/$(PART_LEVEL).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(PART_LEVEL)
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
-	signoff run signoff/lsdm_top.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/lsdm_top
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 # =============================================================================
 # Targets that the sign-off command does not measure
@@ -380,8 +397,8 @@ ir-split:
 	$(call refused_case,ir-split,$(IR_SPLIT) \
 	  --level lsdm_part signoff/lsdm_part.limits.toml $(BUILD)/signoff/lsdm_part/report.json \
 	  --level lsdm_top signoff/lsdm_top.limits.toml tests/cases/ir_split_bad/lsdm_top.report.json)
-	$(IR_SPLIT) --level lsdm_part signoff/lsdm_part.limits.toml $(BUILD)/signoff/lsdm_part/report.json \
-	  --level lsdm_top signoff/lsdm_top.limits.toml $(BUILD)/signoff/lsdm_top/report.json
+	$(IR_SPLIT) --level $(PART_LEVEL) signoff/$(PART_LEVEL).limits.toml $(BUILD)/signoff/$(PART_LEVEL)/report.json \
+	  --level $(TOP_LEVEL) signoff/$(TOP_LEVEL).limits.toml $(BUILD)/signoff/$(TOP_LEVEL)/report.json
 
 # SLVT share of the final netlists, the partition counted once a copy
 SLVT_SHARE := python3 scripts/check_slvt.py

@@ -317,9 +317,11 @@ def case_files(folder):
     setup = read_hex(folder / "setup.hex")
     words = read_hex(folder / "stream.hex")
     expect = read_hex(folder / "expect.hex")
-    require(len(sizes) == 5, "sizes.hex has five lines")
-    require(sizes[:3] == [len(setup), len(words), len(expect)], "sizes.hex counts")
+    return judge_case(folder.name, sizes, setup, words, expect)
 
+
+def case_blocks(sizes, setup, words):
+    # The case's tables as the setup writes them, and its stream cut into blocks
     registers = model.RegisterFile()
     for line in setup:
         registers.write(line >> 32, line & 0xFFFFFFFF)
@@ -336,13 +338,119 @@ def case_files(folder):
     if switch_bit is not None:
         require(used == switch_bit, "stream before the switch word holds a partial block")
         tail, used = model.cut_stream(words[sizes[3]:], table, lambda n: second_mode)
+        for block in tail:
+            block.start += switch_bit
         blocks = head + tail
         used += switch_bit
     require(used == model.WORD_BITS * len(words), "stream ends in a partial block")
+    return table, first_mode, blocks
 
+
+def judge_case(name, sizes, setup, words, expect):
+    require(len(sizes) == 5, "sizes.hex has five lines")
+    require(sizes[:3] == [len(setup), len(words), len(expect)], "sizes.hex counts")
+    table, first_mode, blocks = case_blocks(sizes, setup, words)
     codewords = [codeword.amplitudes for codeword in model.run_blocks(table, blocks)]
     require(model.frame_output(codewords) == expect, "expect.hex differs from the model")
-    return f"{len(blocks)} blocks"
+    bench_shape(name, first_mode, sizes, blocks, expect)
+    return f"{len(blocks)} blocks, {len(blocks) // model.CONTEXTS} groups of {model.CONTEXTS}"
+
+
+# Sizes of the arrays of the top-level testbench
+BENCH_LIMITS = {"setup": 2048, "stream": 32768, "expect": 32768, "blocks": 8192}
+WORKLOAD_ROUNDS = 4
+
+
+def can_hold(block):
+    # The testbench holds a block in flight when the words up to its prefix
+    # are in and its first payload word is not (tb/lsdm_tb.sv, can_hold).
+    hold_word = (block.start + model.PREFIX_BITS + 63) // model.WORD_BITS
+    first_end = block.start + model.PREFIX_BITS + min(block.k, model.WORD_BITS)
+    return block.k > 0 and model.WORD_BITS * hold_word < first_end
+
+
+def bench_shape(name, first_mode, sizes, blocks, expect):
+    # What the testbench needs of each case at the model's lane count: whole
+    # groups, every block at the output, whole rounds (uneven: whole rounds
+    # and one group of partition 0), and the blocks that its runs hold in
+    # flight.
+    count = len(blocks)
+    require(count % model.CONTEXTS == 0,
+            f"{count} blocks are not whole groups of {model.CONTEXTS} ({count % model.CONTEXTS} over)")
+    require(len(expect) == model.WORDS_PER_CODEWORD * count, f"{count - len(expect) // model.WORDS_PER_CODEWORD} blocks never reach the output")
+    tail = model.CONTEXTS if name == "uneven" else 0
+    require(count % model.ROUND_BLOCKS == tail and count > model.ROUND_BLOCKS,
+            f"{count} blocks are not whole rounds of {model.ROUND_BLOCKS}" + (" and one group" if tail else ""))
+    require(len(sizes) and sizes[0] <= BENCH_LIMITS["setup"] and sizes[1] <= BENCH_LIMITS["stream"]
+            and sizes[2] <= BENCH_LIMITS["expect"] and count <= BENCH_LIMITS["blocks"], "case larger than the bench's arrays")
+    if name == "basic":
+        require(can_hold(blocks[0]), "block 0 cannot be held in flight")
+    if name == "workload":
+        rounds = count // model.ROUND_BLOCKS
+        require(rounds >= WORKLOAD_ROUNDS, f"{rounds} rounds, the rate figure needs {WORKLOAD_ROUNDS}")
+        require(first_mode == model.MODES - 1, f"mode {first_mode}, not the top mode")
+        require(can_hold(blocks[5]), "block 5 cannot be held in flight")
+    if name == "modeswitch":
+        require(sizes[3] != 0xFFFFFFFF, "no switch word")
+        last_old = sum(1 for block in blocks if block.start < model.WORD_BITS * sizes[3]) - 1
+        require(can_hold(blocks[last_old]), f"block {last_old} before the switch cannot be held in flight")
+    if name == "mixed":
+        pairs = [n for n in range(model.ROUND_BLOCKS + 5, count - 1)
+                 if can_hold(blocks[n]) and can_hold(blocks[n + 1]) and n % model.CONTEXTS and (n + 1) % model.CONTEXTS]
+        require(pairs, "no two blocks in a row that can be held in flight")
+
+
+def short_case(folder):
+    # The check must refuse a case one block short of a whole group: smallk
+    # without one of its 64-bit blocks, so that the stream still ends on a
+    # word and expect.hex is the model's own framing of what is left.
+    sizes = read_hex(folder / "sizes.hex")
+    setup = read_hex(folder / "setup.hex")
+    words = read_hex(folder / "stream.hex")
+    table, _, blocks = case_blocks(sizes, setup, words)
+    drop = next((n for n, block in enumerate(blocks) if block.length == model.WORD_BITS), None)
+    require(drop is not None, "smallk has no 64-bit block to drop")
+    kept = blocks[:drop] + blocks[drop + 1:]
+    short_words, bits = model.pack_stream(kept)
+    require(bits == model.WORD_BITS * len(short_words), "the short stream does not end on a word")
+    codewords = [codeword.amplitudes for codeword in model.run_blocks(table, kept)]
+    short_expect = model.frame_output(codewords)
+    short_sizes = [len(setup), len(short_words), len(short_expect), sizes[3], sizes[4]]
+    try:
+        judge_case("smallk", short_sizes, setup, short_words, short_expect)
+    except AssertionError as error:
+        require("whole groups" in str(error), f"refused for another reason: {error}")
+        return f"block {drop} taken out: {error}"
+    raise AssertionError(f"a case of {len(kept)} blocks was not refused")
+
+
+def uneven_layout(folder):
+    # The uneven case at the model's lane count: in the model's bit-store
+    # estimate, each partition's input waits only for its own long contexts,
+    # and first for the first long context (the chosen bit alone) while the
+    # context that differs from it in that bit, context 0, has room.
+    sizes = read_hex(folder / "sizes.hex")
+    setup = read_hex(folder / "setup.hex")
+    words = read_hex(folder / "stream.hex")
+    table, _, blocks = case_blocks(sizes, setup, words)
+    codewords = model.run_blocks(table, blocks)
+    trace = []
+    estimate = model.simulate_bit_store(blocks, codewords, model.BIT_STORE_WORDS, warmup_groups=0, trace=trace)
+    store = model.BIT_STORE_WORDS
+    seen = []
+    for partition, bit in gen_cases.UNEVEN_ROUNDS:
+        stalls = [(cycle, context, occupancy) for cycle, p, context, occupancy in trace if p == partition]
+        require(stalls, f"partition {partition} never waits for a full store")
+        require(all((context >> bit) & 1 for _, context, _ in stalls),
+                f"partition {partition} waits for a short context")
+        _, context, occupancy = stalls[0]
+        first = 1 << bit
+        require(context == first and occupancy[first] == store and occupancy[first ^ (1 << bit)] < store,
+                f"partition {partition}: first wait at context {context}, occupancy {occupancy}")
+        seen.append(f"{partition}:{first}")
+    require(len({p for p, _ in gen_cases.UNEVEN_ROUNDS}) == model.PARTITIONS, "a partition without long blocks")
+    return (f"{len(trace)} cycles of waits, first long context full with context 0 free in partitions "
+            f"{', '.join(seen)}, {estimate.amplitudes_per_cycle:.2f} ampl/cycle")
 
 
 # ----------------------------------------------------------------------------
@@ -431,7 +539,11 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, help="folder of generated cases to check")
     parser.add_argument("--fault", choices=sorted(FAULTS), help="break one step on purpose")
     parser.add_argument("--quick", action="store_true", help="leave out the bit-store estimate")
+    parser.add_argument("--lanes", type=int, choices=model.LANE_CHOICES,
+                        help=f"lanes of a partition; default ${model.LANES_DEFINE} or the package's {model.PACKAGE['LANES']}")
     arguments = parser.parse_args()
+    if arguments.lanes:
+        model.set_lanes(arguments.lanes)
 
     table = model.build_tables()
     if arguments.fault:
@@ -449,8 +561,10 @@ def main():
     check("framing", framing, table)
 
     if arguments.cases:
+        check("short case refused", short_case, arguments.cases / "smallk")
         for name in gen_cases.CASES:
             check(f"case {name}", case_files, arguments.cases / name)
+        check("uneven layout", uneven_layout, arguments.cases / "uneven")
 
     if not arguments.quick:
         check("bit store", bit_store, table)

@@ -227,7 +227,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the top-level testbench.")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--lanes", type=int, choices=model.LANE_CHOICES,
+                        help=f"lanes of a partition; default ${model.LANES_DEFINE} or the package's {model.PACKAGE['LANES']}")
     arguments = parser.parse_args()
+    if arguments.lanes:
+        model.set_lanes(arguments.lanes)
 
     started = time.time()
     table = model.build_tables()

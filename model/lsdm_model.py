@@ -5,6 +5,7 @@
 import bisect
 import collections
 import math
+import os
 import pathlib
 import re
 from dataclasses import dataclass
@@ -16,16 +17,42 @@ from dataclasses import dataclass
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PACKAGE_FILE = ROOT / "rtl" / "lsdm_pkg.sv"
 
+# The lane count is a build define of the RTL (LSDM_LANES, default 3). The
+# model takes the define's default from the package unless the environment
+# variable of the same name, or set_lanes() (the --lanes option of the
+# scripts), gives another lane count.
+LANES_DEFINE  = "LSDM_LANES"
+LANE_CHOICES  = (3, 4)
+
 
 def read_package(path=PACKAGE_FILE):
+    # Integer sizes of the package. A size given by a define, as LANES is,
+    # takes the default of its `ifndef ... `define block.
     text = pathlib.Path(path).read_text()
-    pattern = r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;"
-    return {name: int(value) for name, value in re.findall(pattern, text)}
+    defines = {name: int(value) for name, value in re.findall(r"`define\s+(\w+)\s+(\d+)\s*$", text, re.M)}
+    pattern = r"localparam\s+int\s+(\w+)\s*=\s*(\d+|`\w+)\s*;"
+    sizes = {}
+    for name, value in re.findall(pattern, text):
+        if value.startswith("`"):
+            if value[1:] not in defines:
+                raise ValueError(f"{path}: {name} takes the define {value[1:]}, which has no default")
+            sizes[name] = defines[value[1:]]
+        else:
+            sizes[name] = int(value)
+    return sizes
 
 
 PACKAGE = read_package()
 
-LANES              = PACKAGE["LANES"]
+
+def check_lanes(lanes):
+    lanes = int(lanes)
+    if lanes not in LANE_CHOICES:
+        raise ValueError(f"LANES is 3 or 4, not {lanes}")
+    return lanes
+
+
+LANES              = check_lanes(os.environ.get(LANES_DEFINE) or PACKAGE["LANES"])
 CONTEXTS           = 4 * LANES
 PARTITIONS         = PACKAGE["PARTITIONS"]
 CODEWORD_LENGTH    = PACKAGE["CODEWORD_LENGTH"]
@@ -48,7 +75,17 @@ ROUND_BLOCKS   = PARTITIONS * CONTEXTS
 STEP_CYCLES    = 4
 GROUP_CYCLES   = STEP_CYCLES * CODEWORD_LENGTH
 
-# Fixed latencies in dsp_clk cycles
+
+def set_lanes(lanes):
+    # Sets the lane count and the sizes that follow from it. Functions that
+    # take a lane count read LANES when they are called.
+    global LANES, CONTEXTS, ROUND_BLOCKS
+    LANES = check_lanes(lanes)
+    CONTEXTS = 4 * LANES
+    ROUND_BLOCKS = PARTITIONS * CONTEXTS
+
+
+# Fixed latencies in dsp_clk cycles, the same at 3 and 4 lanes
 LOOKUP_LATENCY         = 4
 SWAP_TO_OUTPUT_LATENCY = 6
 
@@ -563,12 +600,12 @@ class Block:
         return PREFIX_BITS + self.k
 
 
-def partition_of(n, lanes=LANES):
-    return (n // (4 * lanes)) % PARTITIONS
+def partition_of(n, lanes=None):
+    return (n // (4 * (lanes or LANES))) % PARTITIONS
 
 
-def context_of(n, lanes=LANES):
-    return n % (4 * lanes)
+def context_of(n, lanes=None):
+    return n % (4 * (lanes or LANES))
 
 
 def payload_words(block):
@@ -624,10 +661,10 @@ def beat_amplitudes(beat):
     return [(beat >> (2 * i)) & 3 for i in range(32)]
 
 
-def frame_output(codewords, lanes=LANES):
+def frame_output(codewords, lanes=None):
     # The assembler reads the partitions in turn, so the first partition whose
     # group is incomplete holds back every later group.
-    contexts = 4 * lanes
+    contexts = 4 * (lanes or LANES)
     beats = []
     group = 0
     while True:
@@ -662,11 +699,15 @@ class Occupancy:
 
 
 def simulate_bit_store(blocks, codewords, store_words=BIT_STORE_WORDS, window_bits=0, start_delay=0,
-                       bus_delay=BUS_DELAY, credit_delay=CREDIT_DELAY, lanes=LANES, warmup_groups=3):
+                       bus_delay=BUS_DELAY, credit_delay=CREDIT_DELAY, lanes=None, warmup_groups=3, trace=None):
     # Cycle-level estimate of the splitter, input buffers, bit stores and
     # group starts. The output side and the input stream never hold back.
     # A lane with a window of window_bits frees a word that much earlier, and
     # start_delay adds cycles between the last stored word and the group start.
+    # A list given as trace takes (cycle, partition, context, occupancy of the
+    # partition's contexts) for every cycle in which an input buffer waits
+    # for a full bit store.
+    lanes = lanes or LANES
     contexts = 4 * lanes
     block_count = len(blocks)
     word_count = [len(payload_words(block)) for block in blocks]
@@ -741,6 +782,8 @@ def simulate_bit_store(blocks, codewords, store_words=BIT_STORE_WORDS, window_bi
             context = queue[0]
             if store_words is not None and occupancy[partition][context] >= store_words:
                 stall_cycles += 1
+                if trace is not None:
+                    trace.append((cycle, partition, context, list(occupancy[partition])))
                 continue
             queue.popleft()
             occupancy[partition][context] += 1

@@ -26,6 +26,13 @@ LEVELS = {
              "bench": "tests/reset_x/lsdm_reset_x_top_tb.sv"},
 }
 
+# The design file of each level at four lanes, the derivative of release 2.0,
+# whose defines (LSDM_LANES=4) the RTL runs take. Netlists need no define.
+LANE_DESIGNS = {
+    3: {},
+    4: {"part": "designs/lsdm_part_l4.json", "top": "designs/lsdm_top_l4.json"},
+}
+
 # The bad case takes the reset of one control output's register out of a
 # copy of the RTL.
 BAD_CASES = {
@@ -52,8 +59,12 @@ def fail(message):
 # Sources
 # =============================================================================
 
-def rtl_sources(level, bad_case, work):
-    design = json.loads((ROOT / LEVELS[level]["design"]).read_text())
+def design_file(level, lanes):
+    return LANE_DESIGNS[lanes].get(level, LEVELS[level]["design"])
+
+
+def rtl_sources(level, bad_case, work, lanes):
+    design = json.loads((ROOT / design_file(level, lanes)).read_text())
     files = [ROOT / name for name in design["files"]]
     for macro in design.get("macros", []):
         model = MACRO_DIR / f"{macro}.sv"
@@ -79,7 +90,7 @@ def rtl_sources(level, bad_case, work):
     for path in files:
         if not path.exists():
             fail(f"missing source {path}")
-    return [str(path) for path in files]
+    return [f"+define+{define}" for define in design.get("defines") or []] + [str(path) for path in files]
 
 
 def netlist_sources(level, netlists, models, work):
@@ -146,7 +157,12 @@ def main():
     parser.add_argument("--models", help="folder of the kit's cell models, for netlists")
     parser.add_argument("--bad-case", action="store_true", help="RTL copy with one reset taken out")
     parser.add_argument("--work", required=True, help="folder for the models, copies and log")
+    parser.add_argument("--lanes", type=int, choices=sorted(LANE_DESIGNS),
+                        default=int(os.environ.get("LSDM_LANES") or 3),
+                        help="lanes of a partition: the RTL of 4 is the derivative's design with its define")
     args = parser.parse_args()
+    if args.lanes not in LANE_DESIGNS:
+        fail(f"LANES is 3 or 4, not {args.lanes}")
 
     simulator = os.environ.get("SIMULATOR", "")
     if not simulator:
@@ -157,8 +173,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     if args.rtl:
-        sources = rtl_sources(args.level, args.bad_case, work)
+        sources = rtl_sources(args.level, args.bad_case, work, args.lanes)
         label = "RTL, bad case" if args.bad_case else "RTL"
+        if args.lanes != 3:
+            label += f", {args.lanes} lanes"
     else:
         sources = netlist_sources(args.level, args.netlist, args.models, work)
         label = " + ".join(args.netlist)
