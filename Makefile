@@ -395,8 +395,8 @@ refused_case = status=0; $(2) > $(BUILD)/$(1).bad.log 2>&1 || status=$$?; \
 IR_SPLIT := python3 scripts/check_ir_split.py
 ir-split:
 	$(call refused_case,ir-split,$(IR_SPLIT) \
-	  --level lsdm_part signoff/lsdm_part.limits.toml $(BUILD)/signoff/lsdm_part/report.json \
-	  --level lsdm_top signoff/lsdm_top.limits.toml tests/cases/ir_split_bad/lsdm_top.report.json)
+	  --level $(PART_LEVEL) signoff/$(PART_LEVEL).limits.toml $(BUILD)/signoff/$(PART_LEVEL)/report.json \
+	  --level $(TOP_LEVEL) signoff/$(TOP_LEVEL).limits.toml tests/cases/ir_split_bad/lsdm_top.report.json)
 	$(IR_SPLIT) --level $(PART_LEVEL) signoff/$(PART_LEVEL).limits.toml $(BUILD)/signoff/$(PART_LEVEL)/report.json \
 	  --level $(TOP_LEVEL) signoff/$(TOP_LEVEL).limits.toml $(BUILD)/signoff/$(TOP_LEVEL)/report.json
 
@@ -429,12 +429,19 @@ DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff_run = $(if $(DRY_RUN),echo) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
   --out $(BUILD)/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
+# The four-lane derivative is signed off by a make call of its own in
+# $(BUILD)/l4, which runs beside the levels of 1.x from the start, once the
+# patched sources that both read are made. Its log is shown at the end.
+ifeq ($(LEVEL_SUFFIX),)
 signoff:
 	status=0; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) eco-src || status=1; \
+	$(if $(DRY_RUN),echo) $(MAKE) LANES=4 BUILD=$(BUILD)/l4 ECO_SRC_READY=1 signoff \
+	  > $(SIGNOFF_LOGS)/derivative.log 2>&1 & derivative=$$!; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
 	$(MAKE) $(ECO_NETLIST) $(ECO_FINAL) views-eco || status=1; \
-	mkdir -p $(SIGNOFF_LOGS); \
 	$(call signoff_run,lsdm_top) & top=$$!; \
 	$(call signoff_run,lsdm_top_eco) & eco=$$!; \
 	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
@@ -444,4 +451,20 @@ signoff:
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/lsdm_top_eco.log; \
 	$(MAKE) -k $(REPORT_CHECKS) || status=1; \
+	wait $$derivative || status=1; \
+	echo "---- derivative, $(SIGNOFF_LOGS)/derivative.log"; \
+	tail -n 60 $(SIGNOFF_LOGS)/derivative.log; \
 	exit $$status
+else
+signoff:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	$(call signoff_run,$(TOP_LEVEL)) & top=$$!; \
+	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/$(TOP_LEVEL).log; \
+	$(MAKE) -k ir-split || status=1; \
+	exit $$status
+endif

@@ -14,8 +14,13 @@ ECO_COPIED  := rtl tb tests model
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
+# A make call of the derivative that runs beside one of 1.x is given
+# ECO_SRC_READY=1 after the copy is made, so that it never rewrites the
+# copy's stamp while the other reads it.
+ifeq ($(ECO_SRC_READY),)
 $(ECO_SRC).stamp: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_PATCHES))
+endif
 
 # Each patch must apply cleanly, without fuzz, to the released files.
 $(ECO_SRC)/applied: $(ECO_SRC).stamp

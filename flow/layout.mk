@@ -123,14 +123,25 @@ RUN_IMAGES := runs/images
 pictures: $(PART_DIR)/5_placed.odb $(TOP_DIR)/5_placed.odb $(PART_DIR)/final.odb $(TOP_DIR)/final.odb \
   flow/picture.tcl flow/views_picture.tcl
 	mkdir -p $(RUN_IMAGES)
-	$(PART_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_part_placed.png \
+	$(PART_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/$(PART_LEVEL)_placed.png \
 	  LAYOUT_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(PART_DIR)/logs/pictures.log 2>&1
-	$(TOP_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_top_placed.png \
+	$(TOP_LAYOUT_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/5_placed.def LAYOUT_PICTURE=$(RUN_IMAGES)/$(TOP_LEVEL)_placed.png \
 	  LAYOUT_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
-	$(PART_ROUTE_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/final.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_part_routed.png \
+	$(PART_ROUTE_ENV) LAYOUT_PICTURE_DEF=$(PART_DIR)/final.def LAYOUT_PICTURE=$(RUN_IMAGES)/$(PART_LEVEL)_routed.png \
 	  LAYOUT_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/views_picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
-	$(TOP_ROUTE_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/final.def LAYOUT_PICTURE=$(RUN_IMAGES)/lsdm_top_routed.png \
+	$(TOP_ROUTE_ENV) LAYOUT_PICTURE_DEF=$(TOP_DIR)/final.def LAYOUT_PICTURE=$(RUN_IMAGES)/$(TOP_LEVEL)_routed.png \
 	  LAYOUT_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/views_picture.tcl >> $(PART_DIR)/logs/pictures.log 2>&1
+
+# Worst setup paths of the synthesized netlist, with ideal clocks and no
+# wires, for the run records
+$(PART_DIR)/reports/synth_setup.rpt: $(PART_NETLIST) flow/report_paths.tcl
+	$(call run_stage,$(PART_LAYOUT_ENV) LAYOUT_REPORT=$@,flow/report_paths.tcl,$(PART_DIR)/logs/synth_paths.log)
+
+$(TOP_DIR)/reports/synth_setup.rpt: $(TOP_NETLIST) flow/report_paths.tcl
+	$(call run_stage,$(TOP_LAYOUT_ENV) LAYOUT_REPORT=$@,flow/report_paths.tcl,$(TOP_DIR)/logs/synth_paths.log)
+
+.PHONY: synth-paths
+synth-paths: $(PART_DIR)/reports/synth_setup.rpt $(TOP_DIR)/reports/synth_setup.rpt
 
 # Global placement with its checks: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supply pins

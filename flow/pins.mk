@@ -5,7 +5,7 @@
 PIN_ORDER     := python3 scripts/pin_order.py
 PIN_ORDER_BAD := tests/cases/pin_order_bad
 PIN_ORDER_OUT := $(BUILD)/pin_order_bad
-PIN_ORDER_DOC := doc/pin_order.rst
+PIN_ORDER_DOC := doc/pin_order$(LEVEL_SUFFIX).rst
 
 PART_ABSTRACT ?= $(PART_DIR)/lsdm_part.lef
 TOP_VIEWS    ?= $(BUILD)/views/lsdm_top
@@ -14,11 +14,11 @@ TOP_PINS     := $(TOP_VIEWS)/lsdm_top.pins.csv
 PART_PINS    := $(PART_DIR)/lsdm_part.pins.csv
 
 # Run whose build the committed tables describe
-PIN_ORDER_RUN ?= release
+PIN_ORDER_RUN ?= $(if $(LEVEL_SUFFIX),first_pass_l4,release)
 
 # The tables are numbered under section 2 of the integration notes, which
 # includes them.
-PIN_ORDER_SECTION ?= 2
+PIN_ORDER_SECTION ?= $(if $(LEVEL_SUFFIX),9,2)
 
 PIN_ORDER_LEVELS = --level lsdm_top $(TOP_DIR)/final.def $(TOP_ABSTRACT) $(TOP_DIR)/final.v $(TOP_PINS) \
   --level lsdm_part $(PART_DIR)/final.def $(PART_ABSTRACT) $(PART_DIR)/final.v $(PART_PINS)

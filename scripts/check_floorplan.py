@@ -8,6 +8,7 @@ run (a missing or unreadable file, section or setting)."""
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -47,6 +48,11 @@ def read_text(path):
 def read_settings(path):
     settings = {}
     for line in read_text(path).splitlines():
+        # A derivative's settings source the base file beside them first
+        source = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]", line)
+        if source:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), source[1])))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             settings[match[1]] = match[2].strip("{}").split()

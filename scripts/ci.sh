@@ -52,7 +52,7 @@ step() {
 signoff_step() {
   local name=$1
   shift
-  step "$name" signoff run "$@" -j "$FUNCTION_JOBS" -D build="$BUILD" --out "$BUILD/signoff/$name"
+  step "$name" signoff run "$@" -j "$FUNCTION_JOBS" -D build="${level_build:-$BUILD}" --out "$BUILD/signoff/$name"
 }
 
 cases_unchanged() {
@@ -110,9 +110,21 @@ eco_function() {
   signoff_step eco_function signoff/lsdm_top_eco.toml --only lock,design,bench
 }
 
+# The four-lane derivative of release 2.0 checks its own levels, with the
+# same bench and its own cases
+part_l4_function() {
+  level_build=$BUILD/l4 signoff_step part_l4_function signoff/lsdm_part_l4.toml --only "$FUNCTION_CHECKS"
+}
+
+top_l4_function() {
+  level_build=$BUILD/l4 signoff_step top_l4_function signoff/lsdm_top_l4.toml --only "$FUNCTION_CHECKS"
+}
+
 start_lane part part_function
 start_lane top top_function
 start_lane eco eco_function
+start_lane part_l4 part_l4_function
+start_lane top_l4 top_l4_function
 
 # =============================================================================
 # Own benches and layout
@@ -141,6 +153,23 @@ build_lane() {
 }
 
 start_lane build build_lane
+
+# The derivative's layout in a build folder of its own, so that it shares no
+# content stamps with the lane above
+L4="LANES=4 BUILD=$BUILD/l4"
+
+build_l4_lane() {
+  step latency_l4           make $L4 latency
+  step synthesis_l4         make $L4 $TOP_ALONE synth-part synth-top
+  step global_place_l4      make $L4 $TOP_ALONE global-place-part
+  step early_part_l4        make $L4 $TOP_ALONE early-part
+  step early_top_l4         make $L4 $TOP_ALONE early-top
+  step placement_l4         make $L4 $TOP_ALONE place-part place-top
+  step floorplan_targets_l4 make $L4 $TOP_ALONE check-floorplan
+  step no_256x64_l4         make $L4 $TOP_ALONE check-256x64
+}
+
+start_lane build_l4 build_l4_lane
 
 # =============================================================================
 # Protocol assertions
