@@ -240,3 +240,17 @@ Those that bear on integration are these.
   on 1.5 mW for each SRAM.
 * No chip-level router placed the abstract, and sign-off was not run on the
   hand-off views themselves. They were read back as section 1 says.
+
+9 Derivative 2.0
+================
+
+The four-lane derivative (specification, section 12) keeps the ports, pin
+edges, layers, clocks, resets and register map of release 1.1, and its
+hand-off views are built as in section 1 by ``make LANES=4 views`` in
+``build/l4/views``. ``INFO`` reads 0x0000_1404. The block is 637.20 x
+336.96 um and the partition 149.47 x 138.24 um, so every pin position
+differs from release 1.x. The scan chains are numbered as section 6 gives.
+The pin order of both levels, read from the routed DEF of run
+``first_pass_l4``, is listed below.
+
+.. include:: pin_order_l4.rst
