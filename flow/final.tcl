@@ -6,7 +6,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(LAYOUT_ROUTE_SETTINGS)
 
-read_stage 10_eco
+# The derivative's top has a slew repair stage after the hold ECO
+set previous_stage 10_eco
+if {[info exists ::env(LAYOUT_FINAL_FROM)]} {
+  set previous_stage $::env(LAYOUT_FINAL_FROM)
+}
+read_stage $previous_stage
 read_tree_constraints
 
 filler_placement $filler_cells

@@ -220,14 +220,17 @@ endef
 # The ECO on the routed database repairs hold at the fast corner alone, as
 # sign-off times it. With both corners in one session, the port budgets'
 # reference register was picked over both, which moved a port's hold by 9 ps.
-# $(call route_stages,DIR,ENV,ECO_ENV,INPUTS)
+# A level with a slew stage (SLEW_ENV) repairs slew at SS on the routed
+# database after the hold ECO, and its final stage starts from that.
+# $(call route_stages,DIR,ENV,ECO_ENV,INPUTS,SLEW_ENV,FINAL_ENV)
 define route_stages
 $(call route_stage,$(1),$(2),6_scan,5_placed,flow/scan_stitch.tcl,$(4))
 $(call route_stage,$(1),$(2),7_cts,6_scan,flow/cts.tcl,$(4))
 $(call route_stage,$(1),$(2),8_grt,7_cts,flow/route_global.tcl,$(4))
 $(call route_stage,$(1),$(2),9_route,8_grt,flow/route_detailed.tcl,$(4))
 $(call route_stage,$(1),$(3),10_eco,9_route,flow/eco.tcl,$(4))
-$(call route_stage,$(1),$(2),final,10_eco,flow/final.tcl,$(4))
+$(if $(strip $(5)),$(call route_stage,$(1),$(strip $(5)),11_slew,10_eco,flow/eco_slew.tcl,$(4)))
+$(call route_stage,$(1),$(or $(strip $(6)),$(2)),final,$(if $(strip $(5)),11_slew,10_eco),flow/final.tcl,$(4))
 endef
 
 PART_ECO_ENV = $(call part_view_env,fast)
@@ -237,8 +240,13 @@ TOP_ECO_ENV = $(call route_env,lsdm_top,$(TOP_DIR),$(TOP_SETTINGS), \
 
 $(eval $(call route_stages,$(PART_DIR),PART_ROUTE_ENV,PART_ECO_ENV, \
   $(PART_SETTINGS) $(PART_ROUTE_SETTINGS) $(PART_SDC)))
+# The derivative's top repairs slew after its hold ECO (run first_pass_l4)
+TOP_SLEW_ENV  = $(TOP_ROUTE_ENV)
+TOP_FINAL_ENV = $(TOP_ROUTE_ENV) LAYOUT_FINAL_FROM=11_slew
+
 $(eval $(call route_stages,$(TOP_DIR),TOP_ROUTE_ENV,TOP_ECO_ENV, \
-  $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST)))
+  $(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) $(PART_ABSTRACT) $(PART_VIEW_SLOW) $(PART_VIEW_FAST), \
+  $(if $(LEVEL_SUFFIX),TOP_SLEW_ENV),$(if $(LEVEL_SUFFIX),TOP_FINAL_ENV)))
 
 $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef: $(PART_DIR)/final.odb ;
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
