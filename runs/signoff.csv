@@ -14,6 +14,21 @@ lsdm_part,setup_slack_ns,0.036761
 lsdm_part,synth_cells,30341
 lsdm_part,timed_endpoints,48384
 lsdm_part,wire_length_um,249098
+lsdm_part_l4,bench_amps_per_cycle,32
+lsdm_part_l4,bench_cycles,26726
+lsdm_part_l4,bench_lanes,4
+lsdm_part_l4,cell_area_um2,9696.52
+lsdm_part_l4,core_area_um2,19438.8
+lsdm_part_l4,die_area_um2,20663
+lsdm_part_l4,excepted_endpoints,0
+lsdm_part_l4,exceptions,2
+lsdm_part_l4,hold_slack_ns,0.009726
+lsdm_part_l4,period_ns,0.941
+lsdm_part_l4,power_mw,32.261
+lsdm_part_l4,setup_slack_ns,0.039804
+lsdm_part_l4,synth_cells,39834
+lsdm_part_l4,timed_endpoints,62846
+lsdm_part_l4,wire_length_um,328515
 lsdm_top,amps_per_lane_cycle,8
 lsdm_top,bench_amps_per_cycle,24
 lsdm_top,bench_cycles,26437
