@@ -881,3 +881,16 @@ Chains       Level         Clock       Flops                 Source
 88 to 98     top           dsp_clk     405 or 406            ``build/l4``, scan stitching
 99           top           reg_clk     89                    ``build/l4``, scan stitching
 ===========  ============  ==========  ====================  ===========================
+
+12.8 RTL freeze
+---------------
+
+The derivative's RTL is frozen at commit 6a341a1. Its outlines are the
+values to be locked as die-area goals of the two levels, listed below.
+
+=============  =====================  ============
+Level          Die                    Area
+=============  =====================  ============
+lsdm_part_l4   149.47 x 138.24 um     20,663 um2
+lsdm_top_l4    637.20 x 336.96 um     214,711 um2
+=============  =====================  ============

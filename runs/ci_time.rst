@@ -35,6 +35,8 @@ add6e0b     four lanes, release run beside   15       2 failed   about 14 min
 dcbecf5     four lanes, release run beside   15       all pass   18 min 22 s
 c5fc18c     five lanes, release 1.1 beside   17       1 failed   stopped
 5ef6279     five lanes, release 1.1 beside   17       all pass   21 min 22 s
+6e5b760     eight lanes, derivative          27       all pass   36 min 41 s
+            sign-off beside
 ==========  ===============================  =======  =========  ================
 
 On commit add6e0b the function checks of both levels failed, because the
@@ -84,3 +86,47 @@ package and the bench's SRAM model. Its run passed all 17 steps in 21
 minutes 22 seconds, with the release run of 1.1 beside it. The top's
 function checks (1,250 s) still set CI's time, and the ECO lane ends well
 inside it.
+
+4 Derivative 2.0
+================
+
+Derivative 2.0 adds three lanes: the lock, design, bench, coverage and
+mutants of ``lsdm_part_l4`` (``part_l4_function``) and of ``lsdm_top_l4``
+(``top_l4_function``), each at five cores, and the derivative's own layout
+lane in ``build/l4`` (``build_l4``), which runs its latency check, synthesis
+of both levels, global placement of ``lsdm_part_l4`` with its checks, early
+sign-off of both levels, placement of both and the floorplan targets. The
+model and its cases run at both lane counts in the first steps.
+
+The first run with the derivative, on commit 6e5b760 in a fresh clone with
+an empty build folder and an empty home folder, passed all 27 steps in 36
+minutes 41 seconds. The sign-off of ``lsdm_part_l4`` at ten jobs, the
+sign-off of ``lsdm_top_l4`` at eight and the derivative's own checks ran on
+the same machine the whole time, with a load of 11 to 18 on its 15 cores, so
+the time is not that of CI alone. The derivative's function lanes set it.
+The step times are listed below, in seconds.
+
+======================  ======  ======================  ======
+Step                    Time    Step                    Time
+======================  ======  ======================  ======
+lock                    2       early_part_l4           560
+model                   79      early_top_l4            117
+cases_current           0       placement_l4            67
+eco_source              1       floorplan_targets_l4    32
+fixed_latencies         68      no_256x64_l4            7
+latency_l4              90      early_part              417
+synthesis               33      early_top               112
+synthesis_l4            41      placement               43
+global_place            44      floorplan_targets       16
+global_place_l4         51      no_256x64               7
+equivalence             265     assertions              1,243
+eco_function            910     part_function           1,494
+top_function            1,611   part_l4_function        1,997
+                                top_l4_function         2,118
+======================  ======  ======================  ======
+
+The run is 15 minutes longer than the aim of 20 minutes, and the load
+beside it accounts for part of that, which a run alone has not yet
+measured. The derivative's function lanes take about a third longer than
+those of three lanes, because the four-lane design simulates about 1.4
+times slower a cycle and its bench runs take 60 to 95 seconds together.

@@ -335,3 +335,58 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,182
      - 18,626
+   * - first_synthesis_l4, partition
+     - 6a341a1
+     - lsdm_part_l4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,369
+     - 39,834
+   * - first_synthesis_l4, top
+     - 6a341a1
+     - lsdm_top_l4
+     - synthesis, with the routed partition's view
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,093
+     - 10,974
+   * - first_placement_l4, partition
+     - 6a341a1
+     - lsdm_part_l4
+     - detailed placement
+     - -13.0
+     - -24.8
+     - \-
+     - 0
+     - \-
+     - 8,755
+     - 42,864
+   * - first_placement_l4, top
+     - 6a341a1
+     - lsdm_top_l4
+     - detailed placement
+     - +54.7
+     - 0
+     - \-
+     - 0
+     - \-
+     - 2,859
+     - 15,849
+   * - first_pass_l4, partition
+     - 6a341a1
+     - lsdm_part_l4
+     - routed, GDS, sign-off: 27 of 28 checks passed, record missing
+     - +39.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,697
+     - 52,871
