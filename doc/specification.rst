@@ -849,13 +849,16 @@ top floorplan log), and the spine stays at 51.84 um.
 The static drop limit stays 3% per rail. It is shared as 0.8% inside a
 partition and 2.2% in the top, against 1% and 2% at three lanes. At three
 lanes the partition measured 0.50% of its share and the top 1.73% of its
-share (run ``release``, estimates). The top's drop is mostly the current of
-the partitions in its M7 straps, which are the grid's highest resistance,
-and the partitions at four lanes draw about a quarter more current
-(estimate). The top therefore takes 0.2 points of the partition's free
-share, and its M7 straps stand a quarter closer together, at 21 reserved
-periods (4.032 um) instead of 28 (5.376 um). The partition grid and the M8
-and M9 straps are those of section 9.
+share (run ``release``, estimates). The top's M7 straps carry the
+partitions' current down from the M8 and M9 mesh, and the partitions at
+four lanes were expected to draw about a quarter more current. The top
+therefore takes 0.2 points of the partition's free share, and its M7 straps
+stand a quarter closer together, at 21 reserved periods (4.032 um) instead
+of 28 (5.376 um). The partition grid and the M8 and M9 straps are those of
+section 9. In run ``first_pass_l4`` the partition drew 32.26 mW at TT in the
+workload against 29.7 mW at three lanes, 9% more, since its SRAMs (22.44 mW)
+do not grow with the lanes, and its drop was 0.467% of its 0.8%
+(estimates).
 
 12.7 Scan
 ---------

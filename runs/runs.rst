@@ -382,7 +382,7 @@ constraints. A dash marks a figure that the stage does not give.
    * - first_pass_l4, partition
      - 6a341a1
      - lsdm_part_l4
-     - routed, GDS, sign-off: 27 of 28 checks passed, record missing
+     - routed, GDS, SIGNOFF PASS with 27 checks (run 2)
      - +39.8
      - 0
      - +9.7
@@ -390,3 +390,25 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 9,697
      - 52,871
+   * - first_pass_l4, top, run 3
+     - 6a341a1
+     - lsdm_top_l4
+     - routed, GDS (layout timing), sign-off stopped after electrical failed on one slew
+     - +46.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 3,148
+     - 18,968
+   * - first_pass_l4, top, run 4
+     - 6e5b760
+     - lsdm_top_l4
+     - slew stage, routed, GDS, SIGNOFF PASS with 30 checks
+     - +58.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,148
+     - 18,968

@@ -63,3 +63,19 @@ lsdm_top_eco,setup_slack_ns,0.024032
 lsdm_top_eco,synth_cells,11002
 lsdm_top_eco,timed_endpoints,21850
 lsdm_top_eco,wire_length_um,446447
+lsdm_top_l4,bench_amps_per_cycle,32
+lsdm_top_l4,bench_cycles,26726
+lsdm_top_l4,bench_lanes,4
+lsdm_top_l4,cell_area_um2,3148.36
+lsdm_top_l4,core_area_um2,119614
+lsdm_top_l4,die_area_um2,214711
+lsdm_top_l4,excepted_endpoints,752
+lsdm_top_l4,exceptions,14
+lsdm_top_l4,hold_slack_ns,0.012503
+lsdm_top_l4,max_delays_ns,0.941
+lsdm_top_l4,period_ns,0.941
+lsdm_top_l4,power_mw,261.455
+lsdm_top_l4,setup_slack_ns,0.058819
+lsdm_top_l4,synth_cells,10974
+lsdm_top_l4,timed_endpoints,21834
+lsdm_top_l4,wire_length_um,478935
