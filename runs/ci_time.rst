@@ -37,6 +37,7 @@ c5fc18c     five lanes, release 1.1 beside   17       1 failed   stopped
 5ef6279     five lanes, release 1.1 beside   17       all pass   21 min 22 s
 6e5b760     eight lanes, derivative          27       all pass   36 min 41 s
             sign-off beside
+ba25464     eight lanes, alone               27       all pass   26 min 58 s
 ==========  ===============================  =======  =========  ================
 
 On commit add6e0b the function checks of both levels failed, because the
@@ -126,7 +127,9 @@ top_function            1,611   part_l4_function        1,997
 ======================  ======  ======================  ======
 
 The run is 15 minutes longer than the aim of 20 minutes, and the load
-beside it accounts for part of that, which a run alone has not yet
-measured. The derivative's function lanes take about a third longer than
+beside it accounts for part of that. A second run, on commit ba25464 with no
+other work on the machine, passed all 27 steps in 26 minutes 58 seconds,
+with ``top_l4_function`` the last to end (1,551 s), so CI with the
+derivative stays about 7 minutes above its aim. The derivative's function lanes take about a third longer than
 those of three lanes, because the four-lane design simulates about 1.4
 times slower a cycle and its bench runs take 60 to 95 seconds together.
