@@ -31,3 +31,11 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"              # 149.47 x 138.24 um at 53% starting utilization
+max    = 20700.0

@@ -58,6 +58,14 @@ input_ns  = [0.0, 3.6]               # against reg_clk
 output_ns = [0.0, 3.6]
 
 # -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"              # 637.20 x 336.96 um, eight four-lane partitions around the spine
+max    = 214800.0
+
+# -----------------------------------------------------------------------------
 # Throughput
 # -----------------------------------------------------------------------------
 
