@@ -244,13 +244,82 @@ Those that bear on integration are these.
 9 Derivative 2.0
 ================
 
+9.1 Block
+---------
+
 The four-lane derivative (specification, section 12) keeps the ports, pin
-edges, layers, clocks, resets and register map of release 1.1, and its
-hand-off views are built as in section 1 by ``make LANES=4 views`` in
-``build/l4/views``. ``INFO`` reads 0x0000_1404. The block is 637.20 x
-336.96 um and the partition 149.47 x 138.24 um, so every pin position
-differs from release 1.x. The scan chains are numbered as section 6 gives.
-The pin order of both levels, read from the routed DEF of run
-``first_pass_l4``, is listed below.
+edges, routing layers, clocks, resets, scan ports and register map of
+release 1.1. ``INFO`` reads 0x0000_1404. It gives 32 amplitudes a cycle, so
+the chip's four streams of 128 amplitudes take 16 blocks instead of the 24
+of release 1.x. The figures of this section come from run ``first_pass_l4``
+unless another run is named.
+
+The outlines are listed below.
+
+=========  ====================  ===========  ====================
+Level      1.x (um)              2.0 (um)     2.0 area (um2)
+=========  ====================  ===========  ====================
+Partition  133.92 x 125.28       149.47 x     20,663
+                                 138.24
+Block      574.99 x 311.04       637.20 x     214,711
+                                 336.96
+=========  ====================  ===========  ====================
+
+9.2 Views
+---------
+
+The hand-off views are built by ``make LANES=4 views`` in ``build/l4/views``
+with the file names of section 1, and ``make LANES=4 views-check`` reads them
+back as in release 1.x. Each Liberty view was written in a session of its own
+corner. The cell names stay ``lsdm_part`` and ``lsdm_top``, so a chip holds
+the views of one release only. In run ``first_pass_l4`` the read-back found
+every Liberty pin in the abstract, 3,319 free M7 tracks on the top, the GDS
+extent equal to each outline, and the same setup and hold slack from the
+stand-alone constraints as from the project's at each corner where they hold.
+
+9.3 Pins
+--------
+
+The pins stay on their 1.x edges and layers (M4 and M6 on the west and east
+edges, M3 and M5 on the south edge), but every position moves with the
+larger outline, and the order of the pins along an edge is that of the
+router's pin placement for 2.0. A neighbor must therefore take the order of
+section 9.5 and not that of release 1.x. The span of each edge is listed
+below.
+
+=====  ====  ========================  ========================
+Edge   Pins  1.x span (um)             2.0 span (um)
+=====  ====  ========================  ========================
+West   66    y 145.62 to 167.00        y 158.84 to 177.95
+East   66    y 150.78 to 163.79        y 162.11 to 176.34
+South  288   x 85.98 to 531.55         x 95.88 to 589.08
+=====  ====  ========================  ========================
+
+9.4 Clocks, resets, power and scan
+----------------------------------
+
+Clocks and resets behave as in sections 3 and 4. The mean clock arrival at
+the registers is listed below (sign-off, ``clocks``).
+
+==========================  =========  =========  =========
+Clock                       SS (ps)    TT (ps)    FF (ps)
+==========================  =========  =========  =========
+``dsp_clk``, block          723        518        400
+``reg_clk``, block          327        235        182
+``dsp_clk``, in partition   362        256        196
+==========================  =========  =========  =========
+
+The workload's power at TT is 32.26 mW a partition and 261.46 mW for the
+block, of which 258.09 mW is the eight partitions. The static drop is
+0.467% in a partition against its share of 0.8%, and 1.415% in the top
+against 2.2%, 1.88% of the 3% together (check ``ir-split``). Power, drop and
+every latency rest on the typical SRAM view and on the partitions' own
+views, as section 7 says, so they are estimates.
+
+The scan chains and their free room are listed in section 6. Every 2.0 chain
+has room for at least 99 flops.
+
+10 Pin order of derivative 2.0
+==============================
 
 .. include:: pin_order_l4.rst

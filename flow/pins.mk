@@ -16,9 +16,9 @@ PART_PINS    := $(PART_DIR)/lsdm_part.pins.csv
 # Run whose build the committed tables describe
 PIN_ORDER_RUN ?= $(if $(LEVEL_SUFFIX),first_pass_l4,release)
 
-# The tables are numbered under section 2 of the integration notes, which
-# includes them.
-PIN_ORDER_SECTION ?= $(if $(LEVEL_SUFFIX),9,2)
+# The tables are numbered under the section of the integration notes that
+# includes them, 2 for release 1.x and 10 for the derivative.
+PIN_ORDER_SECTION ?= $(if $(LEVEL_SUFFIX),10,2)
 
 PIN_ORDER_LEVELS = --level lsdm_top $(TOP_DIR)/final.def $(TOP_ABSTRACT) $(TOP_DIR)/final.v $(TOP_PINS) \
   --level lsdm_part $(PART_DIR)/final.def $(PART_ABSTRACT) $(PART_DIR)/final.v $(PART_PINS)
