@@ -257,7 +257,7 @@ reset-x-final: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # own lane count
 model:
 	python3 model/gen_cases.py --lanes 3 --out tests/cases && python3 model/check_model.py --lanes 3 --cases tests/cases
-	python3 model/gen_cases.py --lanes 4 --out tests/cases/l4 && python3 model/check_model.py --lanes 4 --cases tests/cases/l4
+	python3 model/gen_cases.py --lanes 4 --spread-r0 --switch-after 5 --out tests/cases/l4 && python3 model/check_model.py --lanes 4 --cases tests/cases/l4
 
 # At four lanes the locked bench of release 1.1 runs on the derivative's RTL
 # in a copy under $(BUILD)/bench (scripts/bench_copy.py): the files of its

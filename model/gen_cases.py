@@ -9,7 +9,7 @@ import pathlib
 import random
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 # Keep the source folder free of bytecode caches
 sys.dont_write_bytecode = True
@@ -65,6 +65,20 @@ CASES = {
     "uneven":     [Segment(0, 16, ALL_PREFIXES, RANDOM_ONLY, groups=1, layout=uneven_prefixes)],
 }
 
+# The four-lane modeswitch ends its first mode with the group of one
+# partition in round 1 rather than with a round. The testbench holds the last
+# block of the old mode in flight, and that block is then the last context of
+# the partition, so a partition that reports a wrong lookup mode leaves the
+# 4-bit in-flight count of the old mode at 16 (zero) where 1 is due. At a round
+# boundary every partition has reported whole groups of 16, and the count
+# wraps back to the right value.
+def switch_after(partition):
+    return [
+        Segment(1, 1, ALL_PREFIXES, RANDOM_ONLY, groups=partition + 1),
+        Segment(2, 2, ALL_PREFIXES, RANDOM_ONLY, groups=model.PARTITIONS - partition - 1),
+    ]
+
+
 # Payload lengths that a case sets in place of the table's own. Row 63 of
 # mode 0 takes k = 63 in uneven, which sets bits 0 to 5 of its bit count and
 # stays below the row's bound.
@@ -84,6 +98,8 @@ def make_payload(rng, k, pattern):
         return (1 << k) - 1
     if pattern == "alternate":
         return int("01" * k, 2) & ((1 << k) - 1)
+    if pattern == "high":
+        return rng.getrandbits(k) | ((1 << min(k, HIGH_BITS)) - 1)
     return rng.getrandbits(k)
 
 
@@ -211,6 +227,58 @@ def save_case(folder, case):
 
 
 # ----------------------------------------------------------------------------
+# Initial intervals
+# ----------------------------------------------------------------------------
+
+# The bits of R0 below bit 8 leave u of the first step unchanged, so they
+# reach the codeword only when the first step takes the slack amplitude and
+# R - B(h) keeps them. A payload that starts with 19 ones does so whenever
+# R0 is below the row's reach, so half the rows draw R0 below it and the
+# other half over all of [2^19, 2^20).
+HIGH_BITS = model.WIDTH - 1
+
+
+def slack_reach(row):
+    # Lowest R0 at which V = 2^19 - 1 falls below B(h) of the first step
+    h = model.highest_amplitude(row.counts)
+    low, high = model.R0_DEFAULT, 1 << model.WIDTH
+    while low < high:
+        middle = (low + high) // 2
+        bounds, _ = model.boundaries(middle, 0, row.counts)
+        if bounds[h] > (1 << HIGH_BITS) - 1:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def spread_r0(table, seed):
+    rng = random.Random(seed)
+    rows = []
+    used = set()
+    for row in table:
+        top = slack_reach(row) if rng.random() < 0.5 else 1 << model.WIDTH
+        r0 = rng.randrange(model.R0_DEFAULT, top)
+        while r0 in used:
+            r0 = rng.randrange(model.R0_DEFAULT, top)
+        used.add(r0)
+        rows.append(model.Row(row.counts, row.k, r0))
+    return rows
+
+
+# A case with all-one payloads keeps R0 = 2^19 in every row, because such a
+# payload holds V at R - 1, in reach of the slack band, only from R0 = 2^19.
+# The cases of random payloads take the spread R0 and give half their blocks
+# a payload that starts with 19 ones.
+def holds_ones(segments):
+    return any("ones" in segment.patterns for segment in segments)
+
+
+def with_high_payloads(segments):
+    return [replace(segment, patterns={"random": 1, "high": 1}) for segment in segments]
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -229,25 +297,40 @@ def main():
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--lanes", type=int, choices=model.LANE_CHOICES,
                         help=f"lanes of a partition; default ${model.LANES_DEFINE} or the package's {model.PACKAGE['LANES']}")
+    parser.add_argument("--spread-r0", action="store_true",
+                        help=f"in the cases of random payloads, a different R0 for every row, not {model.R0_DEFAULT}, "
+                             "and half the payloads starting with 19 ones")
+    parser.add_argument("--switch-after", type=int, choices=range(model.PARTITIONS), metavar="PARTITION",
+                        help="modeswitch changes mode after this partition's group in round 1, not after round 1")
     arguments = parser.parse_args()
     if arguments.lanes:
         model.set_lanes(arguments.lanes)
 
     started = time.time()
     table = model.build_tables()
+    spread_table = spread_r0(table, arguments.seed) if arguments.spread_r0 else table
+    cases = dict(CASES)
+    if arguments.switch_after is not None:
+        cases["modeswitch"] = switch_after(arguments.switch_after)
 
     print(f"LANES {model.LANES}, {model.ROUND_BLOCKS} blocks a round, seed {arguments.seed}")
     print_tables(table)
+    if arguments.spread_r0:
+        r0s = [row.r0 for row in spread_table]
+        print(f"R0 from {min(r0s)} to {max(r0s)}, {len(set(r0s))} values, in the cases of random payloads")
     print()
     print("case        blocks  words  beats  switch word  slack steps")
 
     # Each case has its own generator, so a case does not change when another
     # one is added or edited.
-    for index, (name, segments) in enumerate(CASES.items()):
+    for index, (name, segments) in enumerate(cases.items()):
         rng = random.Random(1000 * arguments.seed + index)
         case_table = list(table)
+        if arguments.spread_r0 and not holds_ones(segments):
+            case_table = list(spread_table)
+            segments = with_high_payloads(segments)
         for row, k in K_CHANGES.get(name, {}).items():
-            case_table[row] = model.Row(table[row].counts, k, table[row].r0)
+            case_table[row] = model.Row(case_table[row].counts, k, case_table[row].r0)
         case = build_case(name, segments, rng, case_table)
         save_case(arguments.out / name, case)
         switch = case["sizes"][3]
