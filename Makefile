@@ -282,11 +282,18 @@ latency:
 ASSERTIONS_DIR := $(abspath $(BUILD))/assertions
 ASSERTION_JOBS ?= 3
 
+# At four lanes all three parts take the derivative's design file, so the
+# release 1.1 bench and the l4 cases, and the bench runs in a copy as in
+# make bench.
+ASSERTION_DESIGN := $(if $(LEVEL_SUFFIX), --design $(TOP_DESIGN))
+ASSERTION_BENCH  := $(if $(LEVEL_SUFFIX),python3 scripts/bench_copy.py$(ASSERTION_DESIGN) --work $(ASSERTIONS_DIR)/bench, \
+  BENCH_BUILD=$(ASSERTIONS_DIR)/bench tb/run_bench.sh)
+
 .PHONY: assertions
-assertions:
-	python3 tests/assertions/run_faults.py --jobs $(ASSERTION_JOBS) --work $(ASSERTIONS_DIR)/faults
-	BENCH_JOBS=$(ASSERTION_JOBS) BENCH_BUILD=$(ASSERTIONS_DIR)/bench tb/run_bench.sh
-	tests/assertions/run_simulator.sh $(ASSERTIONS_DIR)/simulator
+assertions: $(if $(LEVEL_SUFFIX),$(ECO_SRC)/applied)
+	python3 tests/assertions/run_faults.py --jobs $(ASSERTION_JOBS) --work $(ASSERTIONS_DIR)/faults$(ASSERTION_DESIGN)
+	BENCH_JOBS=$(ASSERTION_JOBS) $(strip $(ASSERTION_BENCH))
+	tests/assertions/run_simulator.sh $(ASSERTIONS_DIR)/simulator$(ASSERTION_DESIGN)
 
 # Checks of every landing; the last line gives the passed and failed counts
 .PHONY: ci
@@ -463,6 +470,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS); \
 	$(call signoff_run,$(TOP_LEVEL)) & top=$$!; \
 	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
+	$(MAKE) assertions || status=1; \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/$(TOP_LEVEL).log; \
 	$(MAKE) -k ir-split || status=1; \

@@ -200,3 +200,79 @@ replaced by ``part_interval_write_idle``, which counts held blocks as well.
   start state can pulse the synchronized resets for fewer.
 * The sign-off runs the extra bench in coverage and mutants, which adds
   ten runs to each. The mutants check was not run with it.
+
+6 Four lanes
+============
+
+``make LANES=4 assertions`` runs the same three parts on the four-lane
+derivative. Each part takes the derivative's design file: the RTL of
+``rtl/`` with the control unit of release 1.1 from the patched copy, the
+define ``LSDM_LANES=4``, the release 1.1 bench of the patched copy with its
+assertions, and the cases of ``tests/cases/l4``. Every fault run adds
+``+cases=tests/cases/l4`` to its plusargs. The bench with the assertions
+runs in a copy made as for ``make LANES=4 bench``, with the twelve runs of
+the 1.1 bench (``parity_source`` included), and the simulator runs the same
+twelve lines. The target depends on the patched copy, so a make call beside
+one of 1.x must be given ``ECO_SRC_READY=1``. The derivative's ``make
+signoff`` runs the target after its own checks, and its failure fails the
+sign-off without stopping it.
+
+The parts took the times below, with two heavy jobs on the shared machine,
+so the times are rough. The first part failed there (see below), so the bench and
+simulator figures come from the recipe's two later commands, run alone.
+
+=====================  =====================  =====================  =====================================
+Part                   ``ASSERTION_JOBS=2``   ``ASSERTION_JOBS=4``   Result
+=====================  =====================  =====================  =====================================
+Planted faults         522 s, build 479 s     558 s, build 505 s     13 of 15 caught, 2 missed (first
+                                                                     runs, see below)
+Bench with assertions  535 s, runs 54.7 s     509 s, runs 58.3 s     12 of 12 pass
+Simulator              33 s                   36 s                   bad case caught, 12 of 12 pass
+=====================  =====================  =====================  =====================================
+
+The three-lane run with ``ASSERTION_JOBS=4`` gave, for comparison, 421 s
+for the faults (build 375 s, 15 of 15 caught), 421 s for the bench (11 of
+11 pass, runs 33.5 s) and 27 s for the simulator (11 of 11 pass).
+
+A copy of the fault script with the edit of ``lookup_latency`` made a
+no-op, run at four lanes with ``--only lookup_latency``, reported the fault
+``MISSED`` (run passed) and exited with 1.
+
+Two faults are missed at four lanes, and ``make LANES=4 assertions``
+therefore fails in its first part.
+
+::
+
+   MISSED buffer_word_credits               3.7 s  +test=workload +cases=tests/cases/l4  run passed
+   MISSED store_word_space                  3.9 s  +test=workload +cases=tests/cases/l4  run passed
+   run_faults: 2 faults not caught by their own assertion
+
+Both runs end with ``BENCH PASS``. The four-lane workload case does not
+fill an input buffer or a bit store, so the extra credit and the extra word
+of the two faults are never spent. The same build run by hand on ``stalls``,
+seed 3, stops on each fault's own assertion.
+
+::
+
+   [42514000] %Error: lsdm_part_input_buffer_assertions.sv:29: Assertion failed in lsdm_tb.dut.g_part[3].u_part.u_buffer.u_assertions.buffer_word_credits: ASSERTION buffer_word_credits: 9 words held
+   [42507000] %Error: lsdm_bit_store_assertions.sv:30: Assertion failed in lsdm_tb.dut.g_part[3].u_part.g_store[4].u_store.u_assertions.store_word_space: ASSERTION store_word_space: 11 words used
+
+``basic`` seed 7, ``modeswitch`` seed 4, ``backpressure`` seed 12 and
+``parity`` seed 14 pass with either fault.
+
+The faults' edits stay as they are, and at four lanes these two faults now
+take ``stalls``, seed 3, in place of the workload (the field
+``derivative_plusargs`` of the fault table). Their three-lane runs are
+unchanged. With the same build, every fault was then caught by its own
+assertion.
+
+::
+
+   CAUGHT buffer_word_credits               4.0 s  +test=stalls +seed=3 +cases=tests/cases/l4  input buffer returns a credit when a word arrives
+   CAUGHT store_word_space                  3.8 s  +test=stalls +seed=3 +cases=tests/cases/l4  bit store takes an eleventh word
+   faults took 58 s with the build
+   run_faults: every fault caught by its own assertion
+
+That rerun reused the build of the failed run (``--no-build``), so the
+whole ``make LANES=4 assertions`` with the new runs had not been run in one
+piece when this record was written.

@@ -6,6 +6,7 @@
 require that each fault is caught first by its own assertion and by no other."""
 
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -26,6 +27,7 @@ class Fault:
     edits: list
     plusargs: str
     description: str
+    derivative_plusargs: str = ""
 
 
 # =============================================================================
@@ -53,12 +55,14 @@ FAULTS = [
           [("word_credit <= pop;",
             "word_credit <= FAULT ? push : pop;")],
           "+test=workload",
-          "input buffer returns a credit when a word arrives"),
+          "input buffer returns a credit when a word arrives",
+          "+test=stalls +seed=3"),
     Fault("store_word_space", "lsdm_bit_store.sv",
           [("assign space = used != 4'(WORDS);",
             "assign space = used != 4'(WORDS + int'(FAULT));")],
           "+test=workload",
-          "bit store takes an eleventh word"),
+          "bit store takes an eleventh word",
+          "+test=stalls +seed=3"),
     Fault("lookup_slot_credits", "lsdm_lookup.sv",
           [("assign slot_write = entry_valid && (entry_context == CONTEXT_BITS'(c));",
             "assign slot_write = entry_valid && (entry_context == CONTEXT_BITS'(c)"
@@ -135,6 +139,29 @@ endpackage
 ASSERTION_LINE = re.compile(r"ASSERTION (\w+)")
 
 
+@dataclass
+class Bench:
+    rtl: list
+    tb: Path
+    defines: list
+    cases: str
+
+
+# The derivative's design file names its RTL, its bench of release 1.1, its
+# define and its case root. Without one the copy is rtl/ with the bench of tb/.
+def read_design(name):
+    design = json.loads((ROOT / name).read_text())
+    bench = design["bench"]
+    tb_file = next((ROOT / path for path in bench["files"] if Path(path).name == f"{bench['top']}.sv"), None)
+    if tb_file is None:
+        fail(f"no {bench['top']}.sv among the bench files of {name}")
+    rtl = [ROOT / path for path in design["files"]]
+    for path in rtl + [tb_file.parent / "assertions", ROOT / bench["data"][0]]:
+        if not path.exists():
+            fail(f"missing {path}")
+    return Bench(rtl, tb_file.parent, bench.get("defines") or design.get("defines") or [], bench["data"][0])
+
+
 def fail(message):
     print(f"run_faults: {message}")
     sys.exit(2)
@@ -144,11 +171,16 @@ def fail(message):
 # RTL copy and build
 # =============================================================================
 
-def plant(work):
+def plant(work, bench):
     rtl = work / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
-    shutil.copytree(ROOT / "rtl", rtl)
+    if bench is None:
+        shutil.copytree(ROOT / "rtl", rtl)
+    else:
+        shutil.copytree(ROOT / "rtl" / "macros", rtl / "macros")
+        for path in bench.rtl:
+            shutil.copy2(path, rtl / path.name)
     for number, fault in enumerate(FAULTS):
         path = rtl / fault.file
         text = path.read_text()
@@ -161,16 +193,18 @@ def plant(work):
     return rtl
 
 
-def build(work, rtl, jobs):
-    sources = [str(work / "lsdm_faults.sv"), str(rtl / "lsdm_pkg.sv"), str(ROOT / "tb" / "lsdm_fault_pkg.sv")]
+def build(work, rtl, jobs, bench):
+    tb = ROOT / "tb" if bench is None else bench.tb
+    sources = [f"+define+{define}" for define in bench.defines] if bench else []
+    sources += [str(work / "lsdm_faults.sv"), str(rtl / "lsdm_pkg.sv"), str(tb / "lsdm_fault_pkg.sv")]
     sources += sorted(str(path) for path in rtl.glob("*.sv") if path.name != "lsdm_pkg.sv")
     # The bench's own SRAM models stand in for those of rtl/macros
-    models = ROOT / "tb" / "models"
+    models = tb / "models"
     sources += sorted(str(path) for path in (rtl / "macros").glob("*.sv") if not (models / path.name).exists())
     sources += sorted(str(path) for path in models.glob("*.sv"))
-    sources += sorted(str(path) for path in (ROOT / "tb" / "cells").glob("*.sv"))
-    sources += [str(ROOT / "tb" / "lsdm_tb.sv")]
-    sources += sorted(str(path) for path in (ROOT / "tb" / "assertions").glob("*.sv"))
+    sources += sorted(str(path) for path in (tb / "cells").glob("*.sv"))
+    sources += [str(tb / "lsdm_tb.sv")]
+    sources += sorted(str(path) for path in (tb / "assertions").glob("*.sv"))
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique",
@@ -216,13 +250,23 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="build jobs")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--only", help="comma-separated assertion names")
+    parser.add_argument("--design", help="design file of the derivative, as designs/lsdm_top_l4.json")
     args = parser.parse_args()
+
+    bench = read_design(args.design) if args.design else None
+    if bench is not None:
+        # At four lanes the workload never fills an input buffer or a bit
+        # store, so the faults that need a full one take a run with stalls.
+        for fault in FAULTS:
+            fault.plusargs = f"{fault.derivative_plusargs or fault.plusargs} +cases={bench.cases}"
+        print(f"design {args.design}: bench of {bench.tb.relative_to(ROOT)}, cases {bench.cases}, "
+              f"defines {' '.join(bench.defines) or 'none'}")
 
     work = Path(args.work).resolve()
     (work / "logs").mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
     if not args.no_build:
-        build(work, plant(work), args.jobs)
+        build(work, plant(work, bench), args.jobs, bench)
     elif not (work / "obj" / "lsdm_tb").exists():
         fail("--no-build given, but there is no build")
     print(f"build {time.monotonic() - start:.0f} s")

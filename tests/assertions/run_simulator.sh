@@ -8,8 +8,22 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 
-work=${1:?usage: run_simulator.sh WORK [PATTERN]}
-pattern=${2:-}
+# Options: --design names the derivative's design file
+design=
+positional=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --design) design=${2:-}; shift ;;
+    *) positional+=("$1") ;;
+  esac
+  shift
+done
+if [ ${#positional[@]} -eq 0 ] || [ ${#positional[@]} -gt 2 ]; then
+  echo "usage: run_simulator.sh WORK [PATTERN] [--design FILE]"
+  exit 2
+fi
+work=${positional[0]}
+pattern=${positional[1]:-}
 faults=$(dirname "$work")/faults
 mkdir -p "$work/logs"
 
@@ -33,17 +47,58 @@ runs=(
   "+test=parity +seed=14"
 )
 
+bench=tb
+defines=()
+cases=()
+clean=rtl
+
+# The derivative's RTL, bench, define, case root and runs
+if [ -n "$design" ]; then
+  design_list() {
+    python3 -c 'import functools, json, sys; \
+value = functools.reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+print("\n".join(value) if isinstance(value, list) else value)' "$design" "$@"
+  }
+  if ! files=$(design_list files) || ! bench_files=$(design_list bench files) \
+     || ! define_list=$(design_list bench defines) || ! case_list=$(design_list bench data) \
+     || ! run_list=$(design_list bench plusargs); then
+    echo "run_simulator: cannot read $design"
+    exit 2
+  fi
+  bench=$(dirname "$(grep -m 1 '/lsdm_tb\.sv$' <<< "$bench_files")")
+  mapfile -t defines < <(sed -n 's/^./+define+&/p' <<< "$define_list")
+  case_root=$(head -n 1 <<< "$case_list")
+  cases=("+cases=$case_root")
+  mapfile -t runs <<< "$run_list"
+
+  # A flat copy of the clean RTL, laid out as the planted one
+  clean=$work/rtl
+  rm -rf "$clean"
+  mkdir -p "$clean"
+  cp -r rtl/macros "$clean/"
+  while read -r file; do
+    cp "$file" "$clean/" || exit 2
+  done <<< "$files"
+fi
+for path in "$bench/lsdm_tb.sv" "$bench/assertions" "${case_root:-tests/cases}"; do
+  if [ ! -e "$path" ]; then
+    echo "run_simulator: missing $path"
+    exit 2
+  fi
+done
+
 # The bench's own SRAM models stand in for those of rtl/macros
 rtl_sources() {
   local folder=$1
+  [ ${#defines[@]} -gt 0 ] && printf "%s\n" "${defines[@]}"
   echo "$folder/lsdm_pkg.sv"
-  echo tb/lsdm_fault_pkg.sv
+  echo "$bench/lsdm_fault_pkg.sv"
   for file in "$folder"/*.sv "$folder"/macros/*.sv; do
     [ "$file" = "$folder/lsdm_pkg.sv" ] && continue
-    [ -f "tb/models/$(basename "$file")" ] && continue
+    [ -f "$bench/models/$(basename "$file")" ] && continue
     echo "$file"
   done
-  ls tb/models/*.sv tb/cells/*.sv tb/lsdm_tb.sv tb/assertions/*.sv
+  ls "$bench"/models/*.sv "$bench"/cells/*.sv "$bench/lsdm_tb.sv" "$bench"/assertions/*.sv
 }
 
 # $1 log name, $2 plusargs, rest the sources
@@ -67,7 +122,7 @@ if [ ! -f "$faults/lsdm_faults.sv" ]; then
   exit 2
 fi
 mapfile -t sources < <(rtl_sources "$faults/rtl")
-simulate "fault_$bad_fault" "+fault=$bad_number +test=basic +seed=1" \
+simulate "fault_$bad_fault" "+fault=$bad_number +test=basic +seed=1 ${cases[*]}" \
   "$faults/lsdm_faults.sv" "${sources[@]}"
 first=$(grep -o -m 1 "ASSERTION [a-z_]*" "$work/logs/fault_$bad_fault.log" | cut -d' ' -f2)
 if [ $status -eq 0 ] || [ "$first" != "$bad_fault" ]; then
@@ -78,14 +133,14 @@ fi
 printf "%-7s %-30s %5d s  planted fault, exit %d\n" CAUGHT "$bad_fault" "$seconds" "$status"
 
 # Clean RTL
-mapfile -t sources < <(rtl_sources rtl)
+mapfile -t sources < <(rtl_sources "$clean")
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
   if [ -n "$pattern" ] && [[ "$plusargs" != *"$pattern"* ]]; then
     continue
   fi
-  name=$(echo "${plusargs#+}" | sed 's/ +/,/g')
+  name=$(echo "${plusargs#+}" | sed 's/ +cases=[^ ]*//; s/ +/,/g')
   simulate "$name" "$plusargs" "${sources[@]}"
   log=$work/logs/$name.log
   if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q -e "BENCH FAIL" -e "ASSERTION " "$log"; then
