@@ -255,9 +255,32 @@ reset-x-final: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # The cases of both lane counts, 3 (releases 1.x) in tests/cases and 4 (the
 # derivative) in tests/cases/l4, each read back by the model's checks at its
 # own lane count
+MODEL_ARGS_3 := --lanes 3
+MODEL_ARGS_4 := --lanes 4 --spread-r0 --switch-after 5
+
 model:
-	python3 model/gen_cases.py --lanes 3 --out tests/cases && python3 model/check_model.py --lanes 3 --cases tests/cases
-	python3 model/gen_cases.py --lanes 4 --spread-r0 --switch-after 5 --out tests/cases/l4 && python3 model/check_model.py --lanes 4 --cases tests/cases/l4
+	python3 model/gen_cases.py $(MODEL_ARGS_3) --out tests/cases && python3 model/check_model.py --lanes 3 --cases tests/cases
+	python3 model/gen_cases.py $(MODEL_ARGS_4) --out tests/cases/l4 && python3 model/check_model.py --lanes 4 --cases tests/cases/l4
+
+# The same cases written under $(BUILD)/model and compared with the committed
+# ones, which the benches may read meanwhile. The comparison must refuse two
+# different cases before its verdict counts.
+MODEL_DIR := $(BUILD)/model
+
+.PHONY: model-check
+model-check:
+	rm -rf $(MODEL_DIR)
+	python3 model/gen_cases.py $(MODEL_ARGS_3) --out $(MODEL_DIR)/l3 && python3 model/check_model.py --lanes 3 --cases $(MODEL_DIR)/l3
+	python3 model/gen_cases.py $(MODEL_ARGS_4) --out $(MODEL_DIR)/l4 && python3 model/check_model.py --lanes 4 --cases $(MODEL_DIR)/l4
+	if diff -r -q $(MODEL_DIR)/l3/basic $(MODEL_DIR)/l3/smallk > /dev/null; then \
+	  echo "model-check: the bad case was not refused"; exit 1; fi
+	status=0; \
+	for folder in $(MODEL_DIR)/l3/*/; do \
+	  diff -r -q $$folder tests/cases/$$(basename $$folder) || status=1; done; \
+	for folder in $(MODEL_DIR)/l4/*/; do \
+	  diff -r -q $$folder tests/cases/l4/$$(basename $$folder) || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "model-check: the committed cases differ from the model's"; exit 1; fi; \
+	echo "model-check: $$(ls -d $(MODEL_DIR)/l3/*/ $(MODEL_DIR)/l4/*/ | wc -l) cases equal the model's"
 
 # At four lanes the locked bench of release 1.1 runs on the derivative's RTL
 # in a copy under $(BUILD)/bench (scripts/bench_copy.py): the files of its

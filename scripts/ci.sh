@@ -12,15 +12,15 @@ LOGS=$BUILD/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
-# Thread counts
-# The machine has 15 cores and CI keeps three of them free. The layout lane
-# runs at the make files' TOOL_THREADS (4), which its results depend on, so it
-# is never raised here. Each function run gets 5 cores: it compiles its mutant
-# bench for about nine minutes, mostly on one core, while the layout lane runs,
-# and its mutants then take the cores that the layout lane has left. The
-# assertion lane takes two more, mostly for one compile. That is 16 cores at
-# most by count and about 13 in use. The ECO lane's bench run adds five more
-# by count for about ten minutes, mostly its compile on one core.
+# Thread counts and priorities
+# The machine has 15 cores, and CI is bound by them. A function run compiles
+# three benches (plain, coverage and mutant), each mostly in one long compile
+# on one core: at four lanes such a run took 4,290 core-seconds in 34
+# minutes, most of it compiling. The four-lane function runs have the longest
+# of these chains, so they run at normal priority, and every other lane runs
+# at niceness 5 on the cores that they leave. Each function run has 5 jobs.
+# The layout lanes run at the make files' TOOL_THREADS (4), which their
+# results depend on, so it is never raised here.
 FUNCTION_JOBS=${FUNCTION_JOBS:-5}
 
 # =============================================================================
@@ -55,18 +55,17 @@ signoff_step() {
   step "$name" signoff run "$@" -j "$FUNCTION_JOBS" -D build="${level_build:-$BUILD}" --out "$BUILD/signoff/$name"
 }
 
-cases_unchanged() {
-  git diff --exit-code --stat -- tests/cases
-}
-
-# $1 lane name, rest a function of steps, run in the background. A lane exits
-# non-zero when one of its steps failed or when it did not finish.
+# $1 lane name, $2 its niceness, rest a function of steps, run in the
+# background. A lane exits non-zero when one of its steps failed or when it
+# did not finish.
 lane_names=()
 lane_pids=()
 start_lane() {
   local name=$1
-  shift
+  local niceness=$2
+  shift 2
   (
+    renice -n "$niceness" -p "$BASHPID" > /dev/null
     lane=$name
     lane_failures=0
     "$@"
@@ -83,14 +82,17 @@ trap 'trap - INT TERM; kill 0' INT TERM
 # Project and model
 # =============================================================================
 
-# The benches of every lane read the cases and the patched sources, so
-# these run first
+# The benches of every lane read the patched sources, so these run first
 lane=main
 lane_failures=0
 step lock                signoff lock
-step model               make BUILD="$BUILD" model
-step cases_current       cases_unchanged
 step eco_source          make BUILD="$BUILD" eco-src
+
+# The model writes its cases under the build folder and compares them with
+# the committed ones, so it runs beside the benches that read those.
+model_lane() {
+  step model             make BUILD="$BUILD" model-check
+}
 
 # =============================================================================
 # Function at every level
@@ -120,11 +122,12 @@ top_l4_function() {
   level_build=$BUILD/l4 signoff_step top_l4_function signoff/lsdm_top_l4.toml --only "$FUNCTION_CHECKS"
 }
 
-start_lane part part_function
-start_lane top top_function
-start_lane eco eco_function
-start_lane part_l4 part_l4_function
-start_lane top_l4 top_l4_function
+start_lane top_l4 0 top_l4_function
+start_lane part_l4 0 part_l4_function
+start_lane top 5 top_function
+start_lane part 5 part_function
+start_lane eco 5 eco_function
+start_lane model 5 model_lane
 
 # =============================================================================
 # Own benches and layout
@@ -152,7 +155,7 @@ build_lane() {
   step no_256x64         make BUILD="$BUILD" $TOP_ALONE check-256x64
 }
 
-start_lane build build_lane
+start_lane build 5 build_lane
 
 # The derivative's layout in a build folder of its own, so that it shares no
 # content stamps with the lane above
@@ -169,20 +172,26 @@ build_l4_lane() {
   step no_256x64_l4         make $L4 $TOP_ALONE check-256x64
 }
 
-start_lane build_l4 build_l4_lane
+start_lane build_l4 5 build_l4_lane
 
 # =============================================================================
 # Protocol assertions
 # =============================================================================
 
 # The planted faults and the bench runs with the assertions bound take about
-# 14 minutes, mostly one long compile, and share no stamps with the layout,
-# so they run in a lane of their own on two cores.
+# 14 minutes at each lane count, mostly one long compile, and share no stamps
+# with the layout, so each lane count runs in a lane of its own on two cores.
+# The four-lane one reads the patched copy that the first steps made.
 assertion_lane() {
   step assertions        make BUILD="$BUILD" ASSERTION_JOBS=2 assertions
 }
 
-start_lane assertions assertion_lane
+assertion_l4_lane() {
+  step assertions_l4     make $L4 ECO_SRC_READY=1 ASSERTION_JOBS=2 assertions
+}
+
+start_lane assertions 5 assertion_lane
+start_lane assertions_l4 5 assertion_l4_lane
 
 # =============================================================================
 # Verdict
