@@ -81,3 +81,9 @@ reason = "the layout swaps the flops for scan flops and stitches the chains, and
 top      = "lsdm_part_lookup_tb"
 files    = ["tb/lsdm_part_lookup_tb.sv"]
 plusargs = ["+test=lookup_mode"]
+
+# The top never lets an interval write meet a step read, but the port allows it
+[[extra_bench]]
+top      = "lsdm_part_interval_tb"
+files    = ["tests/benches/lsdm_part_interval_tb.sv"]
+plusargs = ["+test=interval_write"]

@@ -82,3 +82,10 @@ top      = "lsdm_part_lookup_tb"
 files    = ["tb/lsdm_part_lookup_tb.sv"]
 defines  = ["LSDM_LANES=4"]
 plusargs = ["+test=lookup_mode"]
+
+# The top never lets an interval write meet a step read, but the port allows it
+[[extra_bench]]
+top      = "lsdm_part_interval_tb"
+files    = ["tests/benches/lsdm_part_interval_tb.sv"]
+defines  = ["LSDM_LANES=4"]
+plusargs = ["+test=interval_write"]
