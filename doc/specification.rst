@@ -780,7 +780,12 @@ reference model generates at four lanes. Every case holds whole groups of
 16 blocks, the workload case sustains at least four output rounds of 1,024
 beats, and the contexts of the uneven case are chosen again for 16
 contexts. The sign-off of ``lsdm_top_l4`` requires at least 32 amplitudes a
-cycle from the bench (goal ``bench_amps_per_cycle``).
+cycle from the bench (goal ``bench_amps_per_cycle``). The cases of random
+payloads load a different initial interval R0 in every table row, and the
+mode switch falls after one partition's group and not at the end of a round
+(``tests/cases/l4/README.rst``, sections 1 and 2). Both partition levels
+also run a partition bench in which interval writes meet step reads
+(section 2.5 of the interface specification).
 
 12.4 Partition outline
 ----------------------
