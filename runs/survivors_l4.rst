@@ -112,6 +112,12 @@ figures of ``lsdm_part_l4`` stay at 96.7% and 95.0%, above their bars of
   mode in partitions 1 to 4, 6 or 7 is not seen by it. A top-level bench
   that holds a block at a middle context of every partition in turn and
   reads the whole ``STATUS`` was not written.
+* The partition bench requires a write that meets a step read to wait
+  exactly one cycle, which follows from one read every four cycles and a
+  write that waits for the next free cycle. A design that waited longer
+  would fail it, although the interface specification does not bound the
+  wait. The sign-off runs an extra bench only in its coverage and mutant
+  checks, not in ``bench``.
 * No model check holds the R0 spread or the switch position. The cases are
   held only by the comparison with the model's output in CI.
 * With the new cases the bench's runs took 102 s (top) and 110 s
