@@ -14,7 +14,7 @@ TOP_PINS     := $(TOP_VIEWS)/lsdm_top.pins.csv
 PART_PINS    := $(PART_DIR)/lsdm_part.pins.csv
 
 # Run whose build the committed tables describe
-PIN_ORDER_RUN ?= $(if $(LEVEL_SUFFIX),first_pass_l4,release)
+PIN_ORDER_RUN ?= $(if $(LEVEL_SUFFIX),release_2_0,release)
 
 # The tables are numbered under the section of the integration notes that
 # includes them, 2 for release 1.x and 10 for the derivative.

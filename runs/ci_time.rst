@@ -133,3 +133,41 @@ with ``top_l4_function`` the last to end (1,551 s), so CI with the
 derivative stays about 7 minutes above its aim. The derivative's function lanes take about a third longer than
 those of three lanes, because the four-lane design simulates about 1.4
 times slower a cycle and its bench runs take 60 to 95 seconds together.
+
+5 Release 2.0 changes
+=====================
+
+Derivative 2.0 adds a lane for the planted faults of the protocol
+assertions at four lanes (``assertions_l4``). Two changes aim at the time.
+The model no longer runs ahead of every lane: ``make model-check`` writes
+the cases of both lane counts under the build folder and compares them with
+the committed ones, so it runs in a lane of its own while the benches read
+``tests/cases`` (the first run of the old order spent 64 s on it before any
+lane started). The two four-lane function lanes, which hold the longest
+compiles, keep normal priority, and every other lane runs at niceness 5.
+
+A function run at four lanes was measured alone with ``/usr/bin/time``
+(``signoff run signoff/lsdm_top_l4.toml --only
+lock,design,bench,coverage,mutants -j 4``, commit 4a891ee, with other
+runs beside it). It took 34 minutes and 4,288 core-seconds, 2.1 cores on
+average. Its plain, coverage and mutant benches were compiled side by side,
+and the mutant bench's build alone took from 18:39:32 to 19:00:24, most of
+it in one compile of the testbench's own module on one core. The bench,
+coverage and mutant runs together took under a tenth of the core-seconds.
+
+The lanes were first run with the function checks cut to ``lock,design``
+(``FUNCTION_CHECKS=lock,design scripts/ci.sh``, commit cf64968), with the
+release run of 2.0 beside it, to try the new lanes. All 27 steps passed in
+18 minutes 54 seconds and 5,055 core-seconds, with ``assertions_l4`` last
+(1,133 s) and ``model`` at 91 s.
+
+The whole CI was then started on commit 1f342f6 with ``bash .ci/run`` in a
+fresh clone, beside the release run of 2.0, whose three top sign-offs had
+just started. The load rose to 53 on the 15 cores. ``model`` took 429 s at
+its niceness, and both assertion lanes failed when their fault builds ran
+over the script's limit of 1,800 s (``run_faults: the build ran over 1800
+s``), against 375 to 505 s for the same builds with less load. The run was
+stopped after 30 minutes so as not to delay the release, with 12 steps
+passed, the two assertion steps failed and the function lanes unfinished.
+It gives no time for CI, and it is not counted as a pass.
+
