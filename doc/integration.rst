@@ -251,7 +251,7 @@ The four-lane derivative (specification, section 12) keeps the ports, pin
 edges, routing layers, clocks, resets, scan ports and register map of
 release 1.1. ``INFO`` reads 0x0000_1404. It gives 32 amplitudes a cycle, so
 the chip's four streams of 128 amplitudes take 16 blocks instead of the 24
-of release 1.x. The figures of this section come from run ``first_pass_l4``
+of release 1.x. The figures of this section come from run ``release_2_0``
 unless another run is named.
 
 The outlines are listed below.
@@ -276,6 +276,8 @@ the views of one release only. In run ``first_pass_l4`` the read-back found
 every Liberty pin in the abstract, 3,319 free M7 tracks on the top, the GDS
 extent equal to each outline, and the same setup and hold slack from the
 stand-alone constraints as from the project's at each corner where they hold.
+The run ``release_2_0`` built and read them back again from a clean
+checkout, with the same netlists, DEF files and parasitics.
 
 9.3 Pins
 --------
@@ -309,9 +311,9 @@ Clock                       SS (ps)    TT (ps)    FF (ps)
 ``dsp_clk``, in partition   362        256        196
 ==========================  =========  =========  =========
 
-The workload's power at TT is 32.26 mW a partition and 261.46 mW for the
-block, of which 258.09 mW is the eight partitions. The static drop is
-0.467% in a partition against its share of 0.8%, and 1.415% in the top
+The workload's power at TT is 32.24 mW a partition and 261.26 mW for the
+block, of which 257.89 mW is the eight partitions. The static drop is
+0.467% in a partition against its share of 0.8%, and 1.414% in the top
 against 2.2%, 1.88% of the 3% together (check ``ir-split``). Power, drop and
 every latency rest on the typical SRAM view and on the partitions' own
 views, as section 7 says, so they are estimates.

@@ -412,3 +412,58 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,148
      - 18,968
+   * - release_2_0, partition
+     - cf64968
+     - lsdm_part
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 7,251
+     - 30,341 synthesized
+   * - release_2_0, top
+     - cf64968
+     - lsdm_top
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,168
+     - 18,517
+   * - release_2_0, ECO'd top
+     - cf64968
+     - lsdm_top_eco
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +24.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,182
+     - 18,626
+   * - release_2_0, partition, four lanes
+     - cf64968
+     - lsdm_part_l4
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,697
+     - 52,871
+   * - release_2_0, top, four lanes
+     - cf64968
+     - lsdm_top_l4
+     - make signoff --release, clean checkout, SIGNOFF PASS
+     - +58.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,148
+     - 18,968
