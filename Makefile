@@ -8,8 +8,8 @@ SHELL := bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
-# Lanes of a partition. 3 builds releases 1.0 and 1.1 under build/, and 4 the
-# derivative of release 2.0 under build/l4, from the same RTL.
+# Lanes of a partition. 3 builds the three-lane block under build/, and 4 the
+# four-lane block under build/l4, from the same RTL.
 LANES ?= 3
 ifeq ($(LANES),3)
 BUILD         ?= build
@@ -23,8 +23,7 @@ else
 $(error LANES is 3 or 4, not $(LANES))
 endif
 
-# make alone builds every hand-off view of both levels, and those of the
-# ECO'd top of release 1.1
+# make alone builds every hand-off view of both levels
 .DEFAULT_GOAL := all
 
 include flow/tech.mk
@@ -89,7 +88,7 @@ endef
 .PHONY: FORCE all
 FORCE:
 
-all: views $(if $(LEVEL_SUFFIX),,views-eco)
+all: views
 
 # =============================================================================
 # Layout
@@ -102,7 +101,64 @@ endif
 
 include flow/views.mk
 include flow/pins.mk
-include flow/eco.mk
+
+# =============================================================================
+# Bench of release 1.1
+# =============================================================================
+
+# Every level runs the locked bench of release 1.0 with its release 1.1
+# patch, applied to a copy that the designs name. Both lane counts read the
+# copy under build/.
+ECO_PATCHES := eco/tb.patch
+ECO_SRC     := $(if $(LEVEL_SUFFIX),build/eco/src,$(BUILD)/eco/src)
+ECO_COPIED  := rtl tb tests model
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+# A make call of the four-lane block that runs beside one of three lanes is
+# given ECO_SRC_READY=1 after the copy is made, so that it never rewrites the
+# copy's stamp while the other reads it.
+ifeq ($(ECO_SRC_READY),)
+$(ECO_SRC).stamp: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_PATCHES))
+endif
+
+# The patch must apply cleanly, without fuzz, to the locked files.
+$(ECO_SRC)/applied: $(ECO_SRC).stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The hash check of the partition, which the three-lane block keeps from
+# release 1.0. It must refuse a copy of the build with the routed netlist
+# changed by one byte, on a FAIL line for that netlist, before its verdict
+# on the build counts.
+FROZEN_CHECK := $(PYTHON_EXE) scripts/check_part_frozen.py
+PART_FROZEN  := eco/lsdm_part_1.0.sha256
+
+# $(call frozen_files,RECORD): the record's paths, from the build folder
+frozen_files = $(shell awk '!/^\#/ { print $$3 }' $(1))
+
+.PHONY: part-frozen
+part-frozen: $(addprefix $(BUILD)/,$(call frozen_files,$(PART_FROZEN)))
+	rm -rf $(BUILD)/eco/part_frozen_bad
+	for path in $(call frozen_files,$(PART_FROZEN)); do \
+	  mkdir -p $(BUILD)/eco/part_frozen_bad/$$(dirname $$path) && \
+	  ln -s $(abspath $(BUILD))/$$path $(BUILD)/eco/part_frozen_bad/$$path; \
+	done
+	rm $(BUILD)/eco/part_frozen_bad/lsdm_part/final.v
+	sed '0,/^module /s//module  /' $(BUILD)/lsdm_part/final.v > $(BUILD)/eco/part_frozen_bad/lsdm_part/final.v
+	status=0; $(FROZEN_CHECK) --record $(PART_FROZEN) --root $(BUILD)/eco/part_frozen_bad \
+	  > $(BUILD)/eco/part_frozen_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -m 1 ^FAIL $(BUILD)/eco/part_frozen_bad.log | grep -q '^FAIL lsdm_part/final.v:'; then \
+	  cat $(BUILD)/eco/part_frozen_bad.log; echo "part-frozen: the bad case was not refused on lsdm_part/final.v (exit $$status)"; exit 1; fi; \
+	echo "part-frozen: the bad case was refused: $$(grep -m 1 ^FAIL $(BUILD)/eco/part_frozen_bad.log)"
+	$(FROZEN_CHECK) --record $(PART_FROZEN) --root $(BUILD)
 
 # Every DEF that a layout stage writes is checked for the withdrawn shape
 # before the stage's target counts as made.
@@ -138,11 +194,7 @@ $(PART_NETLIST): $(PART_DIR)/synth.stamp
 # The top is built with the partition as a black box, timed by its slow view
 TOP_BOX_LIBERTY = $(PART_VIEW_SLOW)
 
-# The derivative's top takes the control unit of release 1.1 from the
-# patched copy
-TOP_SOURCES := $(if $(LEVEL_SUFFIX),$(ECO_SRC)/applied)
-
-$(TOP_DIR)/synth.stamp: $(TOP_BOX_LIBERTY) $(TOP_SOURCES) FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_BOX_LIBERTY) FORCE
 	$(call stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW) $(MACRO_LIBERTY) \
 	  $(TOP_BOX_LIBERTY), \
 	  $(call synthesize,lsdm_top,$(TOP_DIR),$(TOP_FILES),$(TOP_SDC),lsdm_part,$(TOP_BOX_LIBERTY)) $(SYNTH_VERSION))
@@ -436,66 +488,53 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	$(call refused_case,slvt-share,$(SLVT_SHARE) tests/cases/slvt_bad/netlist.v)
 	$(SLVT_SHARE) $(PART_DIR)/final.v:8 $(TOP_DIR)/final.v
 
-# make signoff runs the command at every level (the partition, the top and
-# the ECO'd top of release 1.1) and every own check, and fails at the end if
-# any of them failed. The own checks read only the built layouts, so they run
-# beside the sign-off of both tops, and the IR splits, which read the
-# reports, come last. SIGNOFF_FLAGS=--release gives the release run.
+# make signoff runs the command at every level and every own check, and
+# fails at the end if any of them failed. The own checks read only the built
+# layouts, so they run beside the sign-off of both levels, and the IR split,
+# which reads the reports, comes last. SIGNOFF_FLAGS=--release gives the
+# release run.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
-  reset-x-final flat-timing clock-slew latency views-check pin-order
-REPORT_CHECKS := ir-split ir-split-eco
+  reset-x-final flat-timing clock-slew latency views-check pin-order \
+  $(if $(LEVEL_SUFFIX),,part-frozen)
 
-# The own checks share no output, so OWN_JOBS of them may run at once. The
-# ECO's own checks call make again for the 1.0 recipes, so they run one at a
-# time after the others.
+# The own checks share no output, so OWN_JOBS of them may run at once.
 OWN_JOBS ?= 1
 
-# The sign-off of both tops runs in the background while the own checks run
-# in make, so that no two make calls evaluate the content stamps at once. A
-# dry run (make -n) still runs this recipe for its make calls, so it only
-# prints the two sign-off commands.
+# Each level's sign-off runs in the background once its layout is built,
+# while the builds and own checks go on in make, so that no two make calls
+# evaluate the content stamps at once. A dry run (make -n) still runs this
+# recipe for its make calls, so it only prints the sign-off commands.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff_run = $(if $(DRY_RUN),echo) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
   --out $(BUILD)/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
-# The four-lane derivative is signed off by a make call of its own in
-# $(BUILD)/l4, which runs beside the levels of 1.x from the start, once the
-# patched sources that both read are made. Its log is shown at the end.
-ifeq ($(LEVEL_SUFFIX),)
+# At three lanes the four-lane block is signed off by a make call of its own
+# in $(BUILD)/l4, which runs beside from the start, once the patched bench
+# that both read is made. Its log is shown at the end.
+SIGNOFF_FOUR_LANES = $(if $(LEVEL_SUFFIX),, \
+  $(MAKE) eco-src || status=1; \
+  $(if $(DRY_RUN),echo) $(MAKE) LANES=4 BUILD=$(BUILD)/l4 ECO_SRC_READY=1 signoff \
+    > $(SIGNOFF_LOGS)/four_lanes.log 2>&1 & four_lanes=$$$$!;)
+SIGNOFF_FOUR_LANES_END = $(if $(LEVEL_SUFFIX),, \
+  wait $$$$four_lanes || status=1; \
+  echo "---- four lanes, $(SIGNOFF_LOGS)/four_lanes.log"; \
+  tail -n 60 $(SIGNOFF_LOGS)/four_lanes.log;)
+
 signoff:
 	status=0; \
 	mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) eco-src || status=1; \
-	$(if $(DRY_RUN),echo) $(MAKE) LANES=4 BUILD=$(BUILD)/l4 ECO_SRC_READY=1 signoff \
-	  > $(SIGNOFF_LOGS)/derivative.log 2>&1 & derivative=$$!; \
-	$(MAKE) signoff-part || status=1; \
+	$(SIGNOFF_FOUR_LANES) \
+	$(MAKE) $(PART_NETLIST) $(PART_FINAL) || status=1; \
+	$(call signoff_run,$(PART_LEVEL)) & part=$$!; \
 	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
-	$(MAKE) $(ECO_NETLIST) $(ECO_FINAL) views-eco || status=1; \
-	$(call signoff_run,lsdm_top) & top=$$!; \
-	$(call signoff_run,lsdm_top_eco) & eco=$$!; \
-	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
-	wait $$top || status=1; \
-	cat $(SIGNOFF_LOGS)/lsdm_top.log; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/lsdm_top_eco.log; \
-	$(MAKE) -k $(REPORT_CHECKS) || status=1; \
-	wait $$derivative || status=1; \
-	echo "---- derivative, $(SIGNOFF_LOGS)/derivative.log"; \
-	tail -n 60 $(SIGNOFF_LOGS)/derivative.log; \
-	exit $$status
-else
-signoff:
-	status=0; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
-	mkdir -p $(SIGNOFF_LOGS); \
 	$(call signoff_run,$(TOP_LEVEL)) & top=$$!; \
 	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
-	$(MAKE) assertions || status=1; \
+	$(if $(LEVEL_SUFFIX),$(MAKE) assertions || status=1;) \
+	wait $$part || status=1; \
+	cat $(SIGNOFF_LOGS)/$(PART_LEVEL).log; \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/$(TOP_LEVEL).log; \
 	$(MAKE) -k ir-split || status=1; \
+	$(SIGNOFF_FOUR_LANES_END) \
 	exit $$status
-endif

@@ -34,7 +34,7 @@
   ],
   "bench": {
     "top": "lsdm_tb",
-    "files": ["tb/lsdm_fault_pkg.sv", "tb/lsdm_tb.sv"],
+    "files": ["build/eco/src/tb/lsdm_fault_pkg.sv", "build/eco/src/tb/lsdm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 12,
@@ -49,7 +49,8 @@
       "+test=registers +seed=11",
       "+test=backpressure +seed=12",
       "+test=reset_window +seed=13",
-      "+test=parity +seed=14"
+      "+test=parity +seed=14",
+      "+test=parity_source +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

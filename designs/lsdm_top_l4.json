@@ -16,7 +16,7 @@
     "rtl/lsdm_part.sv",
     "rtl/lsdm_reset.sv",
     "rtl/lsdm_reg_port.sv",
-    "build/eco/src/rtl/lsdm_control.sv",
+    "rtl/lsdm_control.sv",
     "rtl/lsdm_splitter_counts.sv",
     "rtl/lsdm_splitter.sv",
     "rtl/lsdm_spine_row.sv",

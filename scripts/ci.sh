@@ -106,14 +106,8 @@ top_function() {
   signoff_step top_function signoff/lsdm_top.toml --only "$FUNCTION_CHECKS"
 }
 
-# The ECO'd top of release 1.1 keeps its lock, design and patched bench in
-# CI. Its coverage and mutants run in the whole sign-off.
-eco_function() {
-  signoff_step eco_function signoff/lsdm_top_eco.toml --only lock,design,bench
-}
-
-# The four-lane derivative of release 2.0 checks its own levels, with the
-# same bench and its own cases
+# The four-lane block checks its own levels, with the same bench and its own
+# cases
 part_l4_function() {
   level_build=$BUILD/l4 signoff_step part_l4_function signoff/lsdm_part_l4.toml --only "$FUNCTION_CHECKS"
 }
@@ -126,7 +120,6 @@ start_lane top_l4 0 top_l4_function
 start_lane part_l4 0 part_l4_function
 start_lane top 5 top_function
 start_lane part 5 part_function
-start_lane eco 5 eco_function
 start_lane model 5 model_lane
 
 # =============================================================================
@@ -157,7 +150,7 @@ build_lane() {
 
 start_lane build 5 build_lane
 
-# The derivative's layout in a build folder of its own, so that it shares no
+# The four-lane layout in a build folder of its own, so that it shares no
 # content stamps with the lane above
 L4="LANES=4 BUILD=$BUILD/l4"
 
