@@ -242,12 +242,9 @@ module lsdm_control
 
   always_ff @(posedge dsp_clk) begin
     if (reset) begin
-      ctrl_enable     <= 1'b0;
-      ctrl_mode       <= 2'd0;
-      read_part       <= 3'd0;
-      staging_counts  <= '0;
-      staging_parity  <= 1'b0;
-      staging_invalid <= 1'b0;
+      ctrl_enable <= 1'b0;
+      ctrl_mode   <= 2'd0;
+      read_part   <= 3'd0;
     end else if (register_write) begin
       if (is_ctrl) begin
         ctrl_enable <= hold_wdata[0];
@@ -256,11 +253,17 @@ module lsdm_control
       if (is_read_part) begin
         read_part <= hold_wdata[2:0];
       end
-      if (is_comp && !comp_high) begin
-        staging_counts  <= hold_wdata[26:0];
-        staging_parity  <= ^hold_wdata[26:0];
-        staging_invalid <= counts_invalid;
-      end
+    end
+  end
+
+  // The staged low word has no reset. It is kept through a dsp_clk reset, as
+  // the tables are, because a COMP_HIGH held through the reset is carried out
+  // after it and commits the staged word.
+  always_ff @(posedge dsp_clk) begin
+    if (register_write && is_comp && !comp_high) begin
+      staging_counts  <= hold_wdata[26:0];
+      staging_parity  <= ^hold_wdata[26:0];
+      staging_invalid <= counts_invalid;
     end
   end
 

@@ -43,11 +43,14 @@ module lsdm_reg_port (
 
   logic start;
   logic finish;
+  logic answered;
 
   // A new access waits until the control has dropped its acknowledge of the
   // previous one and is out of reset. A request that a dsp_clk reset cuts is
   // withdrawn and, if the host still holds reg_req, started again from here.
-  assign start  = reg_req && !request && !reg_ack && !ack_seen && !dsp_reset_seen;
+  // A request that has been answered never starts again, whatever reset
+  // comes before the host drops reg_req.
+  assign start  = reg_req && !answered && !request && !reg_ack && !ack_seen && !dsp_reset_seen;
   assign finish = request && ack_seen && !dsp_reset_seen;
 
   always_ff @(posedge reg_clk) begin
@@ -61,11 +64,24 @@ module lsdm_reg_port (
         request <= 1'b0;
       end
 
+      // A held request that was answered before a reset is acknowledged
+      // again once the reset is over, with no new access.
       if (finish) begin
         reg_ack <= 1'b1;
       end else if (!reg_req || dsp_reset_seen) begin
         reg_ack <= 1'b0;
+      end else if (answered) begin
+        reg_ack <= 1'b1;
       end
+    end
+  end
+
+  // Answered request, kept through both resets until reg_req falls
+  always_ff @(posedge reg_clk) begin
+    if (!reg_req) begin
+      answered <= 1'b0;
+    end else if (finish) begin
+      answered <= 1'b1;
     end
   end
 
