@@ -129,8 +129,9 @@ partition's pin at SS, 206 ps at TT and 157 ps at FF.
 ========
 
 Both resets are asynchronous at the pins, active low, and synchronized
-inside. Each must be held low for at least 32 ns, which is four ``reg_clk``
-and 34 ``dsp_clk`` cycles (specification, section 7.2). The host reloads
+inside. Each must be held low for at least four ``reg_clk`` cycles and 34
+``dsp_clk`` cycles, which is 32 ns at the rated clocks (specification,
+section 7.2). The host reloads
 ``CTRL`` after a ``dsp_clk`` reset, and the tables keep their contents. No
 port accepts a transfer while the logic behind it is in reset.
 

@@ -62,9 +62,26 @@ inputs are sampled on the rising edge of ``reg_clk``.
 An access crosses into ``dsp_clk`` and back, so ``reg_ack`` rises a few
 ``reg_clk`` cycles after ``reg_req``. ``reg_ack`` falls within four
 ``reg_clk`` cycles of either reset being asserted and stays low until the
-reset ends. A request held at the end of a ``dsp_clk`` reset is carried out
-from its start, and one cut by a ``reg_clk`` reset may or may not have taken
-effect.
+reset ends. In those four cycles it can still rise for an access that was
+carried out before the reset.
+
+The host may hold ``reg_req`` through a reset of either clock. What the block
+does with the held request after the reset is listed below. The host never
+hangs, because every held request is acknowledged once the reset is over.
+
+=========================  ==============================================
+Held request               After a reset of either clock
+=========================  ==============================================
+Not yet acknowledged       carried out from its start and acknowledged.
+                           It may also have taken effect once before the
+                           reset.
+Already acknowledged       never carried out again. ``reg_ack`` rises
+                           again, with no access, and falls when the host
+                           drops ``reg_req``.
+=========================  ==============================================
+
+An access that the host raises in the first ``reg_clk`` cycle after either
+reset ends is carried out as usual.
 
 2.2 Register map
 ----------------
@@ -120,7 +137,8 @@ INTERVAL        [30:0]    floor(2^30 / (256 - t))
 all three       [31]      even parity of the word
 ==============  ========  ===================================================
 
-Other bits are reserved, written as zero and read as zero. The block computes
+In every register and table word, other bits are reserved, written as zero
+and read as zero. The block computes
 the parity bit on a write and ignores bit 31 of ``reg_wdata``. A read returns
 the word stored in the partition that ``READ_PART`` selects, with its parity
 bit as stored.
@@ -129,6 +147,8 @@ bit as stored.
 ------------------------------
 
 A write to ``COMP_LOW`` is held in a staging register and reaches no table.
+The staging register keeps its word through both resets, and has no defined
+word before the first ``COMP_LOW`` write after power-up.
 A write to ``COMP_HIGH`` commits the row, made of the staged low word and the
 written high word, to the composition table of all eight partitions and to
 the bit-count copy of the splitter. A write to ``INTERVAL`` writes the entry
@@ -233,15 +253,20 @@ Row commit and a block of the same mode          refused while the mode is activ
                                                  block is in flight
 Interval write and a running group               refused
 ``CTRL.mode`` write and a block in progress      the block keeps its sampled mode
-``CTRL.enable`` cleared during a block           the block completes, no new block starts
+``CTRL.enable`` cleared during a block           a block whose mode has been sampled
+                                                 completes, and no further block is sampled
 Table read and a lookup                          the lookup goes first, the read waits
 Two register requests                            impossible, the handshake serializes them
 ``FLAGS`` clear and a new event of that flag     the flag stays set
 ``PARITY_SOURCE`` clear and a parity pulse of    the bit stays set (release 1.1)
 that bit
-``dsp_rst_n`` during a register access           ``reg_ack`` stays low, the request is carried
-                                                 out from its start after the reset
-``reg_rst_n`` during a register access           the access may or may not take effect
+``dsp_rst_n`` during a register access           ``reg_ack`` falls within four ``reg_clk``
+                                                 cycles and stays low until the reset ends.
+                                                 A held request is then treated as in
+                                                 section 2.1
+``reg_rst_n`` during a register access           ``reg_ack`` is low while the reset lasts. A
+                                                 held request is then treated as in
+                                                 section 2.1
 ===============================================  ============================================
 
 3 Partition ports

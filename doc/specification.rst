@@ -82,10 +82,11 @@ because a block is due every 8 cycles at ``LANES`` = 4, so the table generator
 keeps k at 506 or less.
 
 Blocks are numbered n = 0, 1, 2, ... from the end of a ``dsp_clk`` reset.
-The mode is sampled once for each block, when the prefix splitter starts it.
-A change of ``CTRL.mode`` therefore takes effect at the next block boundary.
-``CTRL.enable`` is sampled at the same point, so a block that has started is
-always completed.
+The mode is sampled once for each block, when the prefix splitter reads its
+prefix, once the first word of the block before it has been sent. This can be
+before the block's pending slot is free. A change of ``CTRL.mode`` therefore
+takes effect at a block boundary. ``CTRL.enable`` is sampled at the same point,
+so a block whose mode has been sampled is always completed.
 
 2.2 Dealing
 -----------
@@ -108,8 +109,8 @@ bit i mod 64 of word i div 64, and bits past k in the last word are zero. The
 mode, the prefix and the context travel as side-band fields of the first word,
 so a block costs no header cycle.
 
-The splitter starts a block only when the block's context has a free pending
-slot in its partition (section 2.5), and sends a word only against a credit
+The splitter sends the first word of a block only when the block's context has
+a free pending slot in its partition (section 2.5), and sends a word only against a credit
 for the partition's input buffer. A pending slot is free from the group start
 that took its previous contents.
 
@@ -121,7 +122,8 @@ amplitudes, and amplitude i of a beat is ``map_data[2i+1:2i]``. The codewords
 leave in block order, each as eight consecutive beats, and beat j of a
 codeword holds its amplitudes 32j to 32j + 31. The frame assembler takes the
 partitions in turn, 32 x ``LANES`` beats from each, with no idle cycle between
-partitions while ``map_ready`` is high.
+partitions while ``map_ready`` is high and the next partition has a group
+ready.
 
 2.5 Multiset lookup and pending slots
 -------------------------------------
@@ -321,9 +323,9 @@ also at FF, with 28 ps setup and 8 ps hold uncertainty and 5% OCV.
 
 Each clock has an active-low reset (``dsp_rst_n``, ``reg_rst_n``), which is
 asynchronous at the pin, synchronized in the top, and applied synchronously.
-Each reset must be held low for at least 32 ns, which is four ``reg_clk``
-cycles and 34 ``dsp_clk`` cycles. This lets the other domain see it through a
-two-stage synchronizer in every case.
+Each reset must be held low for at least four ``reg_clk`` cycles and 34
+``dsp_clk`` cycles, which is 32 ns at the rated clocks. This lets the other
+domain see it through a two-stage synchronizer in every case.
 
 A ``dsp_clk`` reset clears the splitter, the partitions' traffic, the
 assembler, the control and status registers and the flags. The block number n
@@ -334,12 +336,18 @@ tables. From four ``dsp_clk`` cycles after it is asserted until it ends,
 ``reg_clk`` cycles after it is asserted. The delays are those of the reset
 synchronizers. When ``dsp_rst_n`` rises, the top's own logic leaves the reset
 in the fourth ``dsp_clk`` cycle after the first rising edge that samples it
-high, and the partitions in the fifth. A register request that is held when
-it ends is carried out from its start.
+high, and the partitions in the fifth. The ``COMP_LOW`` staging register
+keeps its word.
 
 A ``reg_clk`` reset clears the register port. ``reg_ack`` is low while it
-lasts. A transfer that it cuts may or may not have taken effect, so the host
-repeats it. The datapath is not disturbed.
+lasts. The datapath is not disturbed.
+
+A register request that the host holds through either reset is carried out
+from its start after the reset if it had not been acknowledged, and it may
+also have taken effect once before the reset. A request that
+had been acknowledged is never carried out again. ``reg_ack`` rises again for
+it once the reset is over, with no access, and falls when ``reg_req`` drops
+(interface specification, section 2.1).
 
 7.3 Scan
 --------
@@ -626,7 +634,7 @@ must hold for the patched top.
 The testbench reaches inside the design at one point, for this change. It
 flips one stored bit of one partition's table copy through the SRAM model,
 in the RTL and the netlist runs, because no sequence at the ports can raise
-a parity error. With it the testbench checks, for each partition and table,
+a parity error once every word of both tables has been written. With it the testbench checks, for each partition and table,
 that only that partition's bit and the matching ``FLAGS`` bit are set, and
 it checks a clear in the cycle of a new pulse, the clearing order, and each
 reset alone.
