@@ -120,11 +120,37 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# The SRAM views are typical only, and the partition's constraints give their
+# delays twice the margin of the other cells. The top's constraints hold no
+# SRAM, so the factors are taken from the partition's constraints of the
+# mode and applied here.
+set part_sdc $::env(LAYOUT_PART_SDC)
+set channel [open $part_sdc]
+set sram_derates [dict create]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set_timing_derate\s+-(early|late)\s+-cell_delay\s+([0-9.]+)\s+\$sram_cells\s*$} $line -> side factor]} {
+    dict set sram_derates $side $factor
+  }
+}
+close $channel
+if {[lsort [dict keys $sram_derates]] ne {early late}} {
+  error "Flat timing: no early and late SRAM derate in $part_sdc"
+}
+set sram_cells [get_lib_cells -quiet {*/fakeram7_256x32 */fakeram7_128x64}]
+if {[llength $sram_cells] != 2} {
+  error "Flat timing: [llength $sram_cells] SRAM views found for the derate, not 2"
+}
+dict for {side factor} $sram_derates {
+  set_timing_derate -$side -cell_delay $factor $sram_cells
+}
+puts "Flat timing: SRAM derate early [dict get $sram_derates early], late [dict get $sram_derates late]"
+
 # =============================================================================
 # Timing
 # =============================================================================
 
-set figures [dict create mode $mode corner $corner leaf_cells $leaf_cells partitions [llength $parts]]
+set figures [dict create mode $mode corner $corner leaf_cells $leaf_cells partitions [llength $parts] \
+  sram_derate "[dict get $sram_derates early]/[dict get $sram_derates late]"]
 set boundary [get_pins -of_objects $parts]
 foreach {side label} {max setup min hold} {
   set worst [sta::worst_slack_cmd $side]
@@ -140,6 +166,30 @@ foreach {side label} {max setup min hold} {
   } else {
     dict set figures ${label}_crossing_wns_ps none
   }
+}
+
+# Worst slack of the paths into and out of the SRAMs, which carry the SRAM
+# derate
+set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram7_*" *]
+if {![llength $srams]} {
+  error "Flat timing: no SRAM instance found"
+}
+dict set figures srams [llength $srams]
+foreach {side label} {max setup min hold} {
+  set worst {}
+  foreach end {-from -to} {
+    set paths [find_timing_paths -path_delay $side $end $srams -sort_by_slack]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "Flat timing: no $label path through an SRAM was timed"
+  }
+  dict set figures ${label}_sram_wns_ps [format %.1f $worst]
 }
 
 # Each failing end, with the levels that its data path passes in order (top

@@ -46,6 +46,7 @@ done
 
 script_dir=$(cd "$(dirname "$0")" && pwd)
 session_script=$script_dir/../flow/flat_timing.tcl
+part_sdc_dir=$script_dir/../constraints
 top=${LAYOUT_TOP:-lsdm_top}
 part_master=${LAYOUT_PART_MASTER:-lsdm_part}
 threads=${LAYOUT_THREADS:-4}
@@ -68,7 +69,8 @@ need_file "partition SPEF" "$part_spef"
 need_file "flat timing script" "$session_script"
 for mode_sdc in "${modes[@]}"; do
   case "$mode_sdc" in
-    *=*) need_file "constraints of mode ${mode_sdc%%=*}" "${mode_sdc#*=}" ;;
+    *=*) need_file "constraints of mode ${mode_sdc%%=*}" "${mode_sdc#*=}"
+         need_file "partition constraints of mode ${mode_sdc%%=*}" "$part_sdc_dir/lsdm_part.${mode_sdc%%=*}.sdc" ;;
     *)   cannot_run "--mode wants NAME=SDC, not $mode_sdc" ;;
   esac
 done
@@ -142,9 +144,11 @@ figure() {
 }
 
 keys="setup_wns_ps setup_tns_ps setup_crossing_wns_ps hold_wns_ps hold_tns_ps hold_crossing_wns_ps
-  setup_failing setup_failing_crossing hold_failing hold_failing_crossing setup_met hold_met"
+  setup_failing setup_failing_crossing hold_failing hold_failing_crossing setup_met hold_met
+  setup_sram_wns_ps hold_sram_wns_ps sram_derate"
 row_format='%-6s %-6s %9s %11s %9s %9s %9s %9s %11s %9s %6s %6s %-11s\n'
 rows=()
+sram_rows=()
 failed=0
 broken=0
 
@@ -161,6 +165,7 @@ for mode_sdc in "${modes[@]}"; do
       LAYOUT_MODE="$mode" LAYOUT_LIBERTY="${!liberty_variable}" LAYOUT_TOP="$top" \
       LAYOUT_PART_MASTER="$part_master" LAYOUT_NETLIST="$top_netlist" LAYOUT_SPEF="$top_spef" \
       LAYOUT_PART_NETLIST="$part_netlist" LAYOUT_PART_SPEF="$part_spef" LAYOUT_SDC="$sdc" \
+      LAYOUT_PART_SDC="$part_sdc_dir/lsdm_part.$mode.sdc" \
       || verdict="error"
     if [ "$verdict" = met ] && ! log_clean "$out_dir/$name.log"; then
       verdict="unclean log"
@@ -181,6 +186,8 @@ for mode_sdc in "${modes[@]}"; do
       *)        broken=1; grep -E '^(\[WARNING|\[ERROR|Error)' "$out_dir/$name.log" | head -n 5 ;;
     esac
     read -r seconds kilobytes < <(tail -n 1 "$out_dir/$name.time" 2>/dev/null) || { seconds=-; kilobytes=0; }
+    sram_rows+=("$(printf '%-6s %-6s %9s %9s %-s' "$mode" "$corner" "${value[setup_sram_wns_ps]}" \
+      "${value[hold_sram_wns_ps]}" "${value[sram_derate]}")")
     rows+=("$(printf "$row_format" "$mode" "$corner" \
       "${value[setup_wns_ps]}" "${value[setup_tns_ps]}" "${value[setup_crossing_wns_ps]}" \
       "${value[hold_wns_ps]}" "${value[hold_tns_ps]}" "${value[hold_crossing_wns_ps]}" \
@@ -206,6 +213,10 @@ done
   printf '%s\n' "${rows[@]}"
   echo
   echo "x: paths whose data crosses a partition boundary; fail/x: failing ends, all and crossing"
+  echo
+  echo "Paths from and to the SRAMs, with their derate (early, late)"
+  printf '%-6s %-6s %9s %9s %-s\n' mode corner "setup ps" "hold ps" derate
+  printf '%s\n' "${sram_rows[@]}"
 } | tee "$out_dir/summary.txt"
 
 if [ $broken -ne 0 ]; then
