@@ -561,86 +561,44 @@ every parity error. The tables are broadcast, so every partition holds its
 own copy, and ``FLAGS`` alone cannot tell a recurring error in one
 partition's SRAM from scattered soft errors.
 
-The change is a functional ECO on the routed top database of release 1.0.
-The 1.0 RTL, testbench and flow scripts stay as released, so that make
-still rebuilds the 1.0 databases. The RTL change is a patch in ``eco/``,
-which ``make eco-src`` applies to a copy of the sources, and the ECO level's
-design names the patched control unit.
+Release 1.1 was built as a functional ECO on the routed top of release 1.0
+(commit a053d76). The register is now part of the RTL, and the top of each
+lane count is laid out from it. The ECO's make include, scripts, patch and
+sign-off configuration stay in the tree outside the build, and run at commit
+2a91855.
 
-11.2 Added logic
-----------------
+11.2 Logic
+----------
 
-The ECO only adds cells. Every cell of the 1.0 top stays in place with its
-loads, and the new logic is joined to the old at the points below.
+The register is made of the logic below, in the control unit.
 
 ==================================  ==========================================================
-Logic                               Connection
+Logic                               Function
 ==================================  ==========================================================
-16 flops ``parity_source[15:0]``    new, in the control unit on ``dsp_clk``, cleared by the
-                                    ``dsp_clk`` reset
-W1C logic                           new: set from the eight partitions' ``cfg_parity`` pulses,
+16 flops ``parity_source[15:0]``    on ``dsp_clk``, cleared by the ``dsp_clk`` reset
+W1C logic                           set from the eight partitions' ``cfg_parity`` pulses,
                                     cleared by a write to 0x0005, a set winning over a clear
-Decode of 0x0005                    new, from the held request address
-Read bits                           ORed into the D inputs of ``read_data[15:0]``, whose 1.0
-                                    logic gives zero at 0x0005
-``FLAGS.unmapped``                  its D input keeps the flag's value for a write to 0x0005,
-                                    which is no longer unmapped
+Decode of 0x0005                    from the held request address
+Read bits                           ``read_data[15:0]`` at 0x0005
+``FLAGS.unmapped``                  not set by a write to 0x0005, which is no longer unmapped
 ==================================  ==========================================================
 
-Copying the resynthesized fan-in cones of ``read_data`` and ``FLAGS`` into
-the layout instead would leave the read select of all eight partitions, with
-its hold buffers, unloaded, so that it would be removed. It would also
-replace a read path that release 1.0 had to rebalance to meet timing.
+The partitions are the same as in release 1.0. Their netlists, DEF,
+parasitics, abstract, Liberty and constraints are byte-identical to those of
+release 1.0, which ``make part-frozen`` checks against the recorded hashes.
 
-The new cells are placed in the spine next to the control registers, with
-every 1.0 cell locked. The new flops join the ``dsp_clk`` tree as new sinks,
-and the changed nets are routed incrementally. Fill, extraction, GDS and
-the hand-off views follow as in release 1.0.
-
-11.3 Unchanged
+11.3 Testbench
 --------------
 
-The ECO leaves the items below as they are in release 1.0.
-
-================================  ==============================================================
-Item                              Release 1.1
-================================  ==============================================================
-Partitions                        netlists, DEF, parasitics, abstract, Liberty and constraints
-                                  byte-identical to release 1.0, the GDS and its hand-off copy
-                                  identical in geometry (``make part-frozen``)
-Ports                             the same ports, pins and pin order
-Fixed latencies                   4 and 6 cycles (section 5)
-Outline                           574.99 x 311.04 um (178,846 um2), partition outline unchanged
-Clocks and resets                 the same roots, trees and reset synchronizers, the trees
-                                  with the new flops as added sinks
-Scan chains                       100 chains, as in section 7.3
-================================  ==============================================================
-
-The 16 new flops are scan flops and join one of the top's three ``dsp_clk``
-chains. Those chains hold 1,481, 1,482 and 1,482 flops in release 1.0, so
-the longest chain grows to at most 1,498 flops, within the limit of 1,500.
-
-11.4 Sign-off
--------------
-
-The ECO has a sign-off configuration of its own, with the top's limits and a
-``[frozen]`` table against the 1.0 routed top: ports, pins, pin order,
-outline and placement are kept, no 1.0 cell is moved or removed unless it
-is listed with its reason, and the clock tree is kept except for its new
-sinks. The patched database is proved against the resynthesized patched RTL
-by the sign-off's ``equiv`` and ``rtl`` checks. Every target of release 1.0
-must hold for the patched top.
-
-The testbench reaches inside the design at one point, for this change. It
-flips one stored bit of one partition's table copy through the SRAM model,
-in the RTL and the netlist runs, because no sequence at the ports can raise
-a parity error once every word of both tables has been written. With it the testbench checks, for each partition and table,
-that only that partition's bit and the matching ``FLAGS`` bit are set, and
-it checks a clear in the cycle of a new pulse, the clearing order, and each
-reset alone.
-
-The figures of the ECO, such as the cells added and the slack after it, are
-given in its run record (``runs/eco_parity.rst``).
+Every level runs the bench of release 1.1, which is the locked bench of
+release 1.0 with its release 1.1 patch. The testbench reaches inside the
+design at one point, for this register. It flips one stored bit of one
+partition's table copy through the SRAM model, in the RTL and the netlist
+runs, because no sequence at the ports can raise a parity error once every
+word of both tables has been written. With it the testbench checks, for each
+partition and table, that only that partition's bit and the matching
+``FLAGS`` bit are set, and it checks a clear in the cycle of a new pulse, the
+clearing order, and each reset alone.
 
 12 Derivative 2.0: four lanes
 =============================
@@ -658,10 +616,8 @@ blocks or 1,024 beats.
 The lane count is a build parameter of the one RTL. The define
 ``LSDM_LANES`` sets it, with 3 when none is given, and ``make LANES=4``
 builds the derivative's levels ``lsdm_part_l4`` and ``lsdm_top_l4`` in
-``build/l4``. The derivative builds from the sources of release 1.1, which
-are the 1.0 RTL with the 1.1 patch of the control unit, so it contains
-``PARITY_SOURCE`` at 0x0005 (section 11). Releases 1.0 and 1.1 still build
-from the same checkout, byte-identical to their released netlists.
+``build/l4``. Both lane counts contain ``PARITY_SOURCE`` at 0x0005
+(section 11).
 
 Inside a partition only the parts that scale with the contexts grow. The
 interval table's one read a step serves four lanes instead of three. The
