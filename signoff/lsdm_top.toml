@@ -114,3 +114,9 @@ reason = "the layout swaps the flops for scan flops and stitches the chains, and
 # -----------------------------------------------------------------------------
 # Benches
 # -----------------------------------------------------------------------------
+
+# Register requests held through either reset, and the staged low word kept
+[[extra_bench]]
+top      = "lsdm_reg_reset_tb"
+files    = ["tests/benches/lsdm_reg_reset_tb.sv"]
+plusargs = ["+test=dsp_reset_held", "+test=reg_reset_held", "+test=staging", "+test=after_reset"]
