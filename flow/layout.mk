@@ -193,8 +193,10 @@ route_env = $(call layout_env,$(1),$(2),$(3),$(4),$(5),$(6),) \
   LAYOUT_LIBERTY_FAST='$(LIBERTY_FAST) $(MACRO_LIBERTY) $(strip $(11))' \
   LAYOUT_RCX=$(RCX_RULES)
 
+# The scan stitch finds the synchronizers of a level in its RTL
 PART_ROUTE_ENV = $(call route_env,lsdm_part,$(PART_DIR),$(PART_SETTINGS), \
-  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(PART_ROUTE_SETTINGS),slow fast)
+  $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(PART_ROUTE_SETTINGS),slow fast) \
+  LAYOUT_RTL_FILES='$(PART_FILES) rtl/lsdm_sync.sv'
 part_view_env = $(call route_env,lsdm_part,$(PART_DIR),$(PART_SETTINGS), \
   $(PART_NETLIST),$(PART_SDC),$(MACRO_LEFS),$(PART_ROUTE_SETTINGS),$(1))
 
@@ -203,7 +205,8 @@ PART_VIEW_TYPICAL ?= $(PART_DIR)/lsdm_part.typical.lib
 PART_VIEW_FAST    ?= $(PART_DIR)/lsdm_part.fast.lib
 TOP_ROUTE_ENV = $(call route_env,lsdm_top,$(TOP_DIR),$(TOP_SETTINGS), \
   $(TOP_NETLIST),$(TOP_SDC),$(MACRO_LEFS) $(PART_ABSTRACT),$(TOP_ROUTE_SETTINGS),slow fast, \
-  $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST))
+  $(PART_VIEW_SLOW),$(PART_VIEW_TYPICAL),$(PART_VIEW_FAST)) \
+  LAYOUT_RTL_FILES='$(TOP_FILES)'
 
 # $(call route_stage,DIR,ENV,STAGE,PREVIOUS,SCRIPT,INPUTS)
 define route_stage
@@ -224,7 +227,7 @@ endef
 # database after the hold ECO, and its final stage starts from that.
 # $(call route_stages,DIR,ENV,ECO_ENV,INPUTS,SLEW_ENV,FINAL_ENV)
 define route_stages
-$(call route_stage,$(1),$(2),6_scan,5_placed,flow/scan_stitch.tcl,$(4))
+$(call route_stage,$(1),$(2),6_scan,5_placed,flow/scan_stitch.tcl,$(4) scripts/check_scan_chains.py)
 $(call route_stage,$(1),$(2),7_cts,6_scan,flow/cts.tcl,$(4))
 $(call route_stage,$(1),$(2),8_grt,7_cts,flow/route_global.tcl,$(4))
 $(call route_stage,$(1),$(2),9_route,8_grt,flow/route_detailed.tcl,$(4))
@@ -348,3 +351,21 @@ $(SCAN_DIR)/top.passed: $(TOP_DIR)/final.v $(PART_DIR)/final.v $(SCAN_DIR)/top.r
 .PHONY: scan-check-part scan-check-top
 scan-check-part: $(SCAN_DIR)/part.passed
 scan-check-top: $(SCAN_DIR)/top.passed
+
+# Every synchronizer's first stage must be followed in its chain by its own
+# second stage, and no chain may end on one. The instances come from the
+# level's RTL. The partition's files hold no lsdm_sync, so its definition is
+# added to them, or an instance there would go unseen. The check must refuse
+# a hand-written chain list that breaks both rules before its verdict on the
+# stitched lists counts.
+SCAN_CHAINS     := python3 scripts/check_scan_chains.py
+SCAN_CHAINS_BAD := tests/cases/scan_chains_bad
+
+.PHONY: scan-chains
+scan-chains: $(PART_DIR)/6_scan.odb $(TOP_DIR)/6_scan.odb
+	$(call refused_case,scan-chains,$(SCAN_CHAINS) --top scan_bad_top \
+	  --rtl $(SCAN_CHAINS_BAD)/scan_bad_top.sv rtl/lsdm_sync.sv --chains $(SCAN_CHAINS_BAD)/scan_chains.txt)
+	$(SCAN_CHAINS) --top lsdm_part --rtl $(PART_FILES) rtl/lsdm_sync.sv \
+	  --chains $(PART_DIR)/reports/scan_chains.txt
+	$(SCAN_CHAINS) --top lsdm_top --boxes lsdm_part --rtl $(TOP_FILES) \
+	  --chains $(TOP_DIR)/reports/scan_chains.txt

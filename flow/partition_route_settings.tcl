@@ -10,7 +10,8 @@ set scan_chain_base        0
 set scan_chain_clocks      [lrepeat 12 dsp_clk]   ;# one clock port per chain
 set scan_chain_max         1500
 set scan_band              5.4               ;# um, height of a snake band
-set scan_sync_first_stage  {}
+set scan_sync_module       lsdm_sync         ;# first stage followed by its second
+set scan_sync_boxes        {}
 
 # =============================================================================
 # Clock tree

@@ -142,20 +142,68 @@ dict for {port flops} $domains {
 }
 
 # A synchronizer's second stage follows its first stage in the chain, so
-# that the first stage drives nothing but the second.
-if {[llength $scan_sync_first_stage]} {
-  set second_of [dict create]
-  foreach inst [$block getInsts] {
-    foreach pattern $scan_sync_first_stage {
-      if {[string match $pattern [$inst getName]]} {
-        set twin [$block findInst [string map {stage1 stage2} [$inst getName]]]
-        if {$twin eq "NULL"} {
-          error "Scan: no second stage for [$inst getName]"
-        }
-        dict set second_of [$inst getName] $twin
+# that the first stage drives nothing but the second. The netlist is flat and
+# keeps no module names, so the stage pairs of every synchronizer instance are
+# read from the RTL. Each must match one scan flop pair, and the first stage
+# must be found in the logic cone of the second stage's D pin, which placement
+# may have buffered.
+proc feeds {first second} {
+  set queue [list [[$second findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq [$first getName]} {
+      return 1
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend queue [$iterm getNet]
       }
     }
   }
+  return 0
+}
+
+set second_of [dict create]
+if {$scan_sync_module ne ""} {
+  set flops_of [dict create]
+  dict for {port flops} $domains {
+    foreach flop $flops {
+      set inst [lindex $flop 0]
+      set register [lindex [split [string map {\\ {}} [$inst getName]] {$}] 0]
+      dict lappend flops_of $register $inst
+    }
+  }
+
+  set pairs [exec python3 scripts/check_scan_chains.py --list --top $::env(LAYOUT_TOP) \
+    --module $scan_sync_module --boxes {*}$scan_sync_boxes --rtl {*}$::env(LAYOUT_RTL_FILES)]
+  foreach {first second} $pairs {
+    set stages {}
+    foreach register [list $first $second] {
+      if {![dict exists $flops_of $register] || [llength [dict get $flops_of $register]] != 1} {
+        error "Scan: no single scan flop holds $register"
+      }
+      lappend stages [lindex [dict get $flops_of $register] 0]
+    }
+    if {![feeds {*}$stages]} {
+      error "Scan: $second is not loaded from $first"
+    }
+    dict set second_of [[lindex $stages 0] getName] [lindex $stages 1]
+  }
+
   set seconds [lmap twin [dict values $second_of] {$twin getName}]
   dict for {index order} $chains {
     set joined {}
@@ -170,7 +218,7 @@ if {[llength $scan_sync_first_stage]} {
     }
     dict set chains $index $joined
   }
-  puts "Scan: [dict size $second_of] synchronizers kept in stage order"
+  puts "Scan: [dict size $second_of] $scan_sync_module instances kept in stage order"
 }
 
 # =============================================================================

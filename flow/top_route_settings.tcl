@@ -10,7 +10,8 @@ set scan_chain_base        96
 set scan_chain_clocks      {dsp_clk dsp_clk dsp_clk reg_clk}
 set scan_chain_max         1500
 set scan_band              5.4               ;# um, height of a snake band
-set scan_sync_first_stage  {*_sync.stage1*}
+set scan_sync_module       lsdm_sync         ;# first stage followed by its second
+set scan_sync_boxes        lsdm_part         ;# chained in its own layout
 
 # =============================================================================
 # Clock tree
