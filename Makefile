@@ -334,16 +334,20 @@ model-check:
 	if [ $$status -ne 0 ]; then echo "model-check: the committed cases differ from the model's"; exit 1; fi; \
 	echo "model-check: $$(ls -d $(MODEL_DIR)/l3/*/ $(MODEL_DIR)/l4/*/ | wc -l) cases equal the model's"
 
-# At four lanes the locked bench of release 1.1 runs on the derivative's RTL
-# in a copy under $(BUILD)/bench (scripts/bench_copy.py): the files of its
-# design, the l4 cases as the copy's tests/cases and an rtl/files.f with the
-# lane define, which the bench's own run_bench.sh reads. BENCH_RUNS picks runs
-# by a pattern of their plusargs.
-BENCH_RUNS ?=
-BENCH_COPY := python3 scripts/bench_copy.py --design $(TOP_DESIGN) --work $(BUILD)/bench
+# The locked bench of release 1.1 runs on the design's RTL in a copy under
+# $(BUILD)/bench (scripts/bench_copy.py): the files of the lane count's
+# design, its cases as the copy's tests/cases, the checks of
+# tests/assertions/bound beside the bench's own assertions, and an
+# rtl/files.f with the lane define, which the bench's own run_bench.sh reads.
+# The designs name the patched copy build/eco/src, which is read from
+# ECO_SRC. BENCH_RUNS picks runs by a pattern of their plusargs.
+BENCH_RUNS       ?=
+BOUND_ASSERTIONS := tests/assertions/bound
+DESIGN_SOURCES   := --design $(TOP_DESIGN) --eco-src $(ECO_SRC)
+BENCH_COPY       := python3 scripts/bench_copy.py $(DESIGN_SOURCES) --assertions $(BOUND_ASSERTIONS)
 
-bench: $(if $(LEVEL_SUFFIX),$(ECO_SRC)/applied)
-	$(if $(LEVEL_SUFFIX),$(BENCH_COPY),tb/run_bench.sh) $(BENCH_RUNS)
+bench: $(ECO_SRC)/applied
+	$(BENCH_COPY) --work $(BUILD)/bench $(BENCH_RUNS)
 
 # The two fixed latencies, measured inside the partitions, against the
 # model's at the lane count
@@ -353,22 +357,17 @@ latency:
 
 # Protocol assertions. Every planted fault must be caught by its own
 # assertion before the bench runs with the assertions count, in Verilator as
-# the sign-off runs them and then in the simulator.
+# the sign-off runs them and then in the simulator. All three parts take the
+# lane count's design file, so the release 1.1 bench and its cases, and the
+# bench runs in a copy as in make bench.
 ASSERTIONS_DIR := $(abspath $(BUILD))/assertions
 ASSERTION_JOBS ?= 3
 
-# At four lanes all three parts take the derivative's design file, so the
-# release 1.1 bench and the l4 cases, and the bench runs in a copy as in
-# make bench.
-ASSERTION_DESIGN := $(if $(LEVEL_SUFFIX), --design $(TOP_DESIGN))
-ASSERTION_BENCH  := $(if $(LEVEL_SUFFIX),python3 scripts/bench_copy.py$(ASSERTION_DESIGN) --work $(ASSERTIONS_DIR)/bench, \
-  BENCH_BUILD=$(ASSERTIONS_DIR)/bench tb/run_bench.sh)
-
 .PHONY: assertions
-assertions: $(if $(LEVEL_SUFFIX),$(ECO_SRC)/applied)
-	python3 tests/assertions/run_faults.py --jobs $(ASSERTION_JOBS) --work $(ASSERTIONS_DIR)/faults$(ASSERTION_DESIGN)
-	BENCH_JOBS=$(ASSERTION_JOBS) $(strip $(ASSERTION_BENCH))
-	tests/assertions/run_simulator.sh $(ASSERTIONS_DIR)/simulator$(ASSERTION_DESIGN)
+assertions: $(ECO_SRC)/applied
+	python3 tests/assertions/run_faults.py --jobs $(ASSERTION_JOBS) --work $(ASSERTIONS_DIR)/faults $(DESIGN_SOURCES)
+	BENCH_JOBS=$(ASSERTION_JOBS) $(BENCH_COPY) --work $(ASSERTIONS_DIR)/bench
+	tests/assertions/run_simulator.sh $(ASSERTIONS_DIR)/simulator $(DESIGN_SOURCES)
 
 # Checks of every landing; the last line gives the passed and failed counts
 .PHONY: ci
@@ -493,7 +492,7 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # layouts, so they run beside the sign-off of both levels, and the IR split,
 # which reads the reports, comes last. SIGNOFF_FLAGS=--release gives the
 # release run.
-OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top \
+OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top scan-chains \
   reset-x-final flat-timing clock-slew latency views-check pin-order \
   $(if $(LEVEL_SUFFIX),,part-frozen)
 

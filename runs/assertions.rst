@@ -51,7 +51,7 @@ The assertions name internal signals, so they join only RTL runs.
 =============================  ===================================================================
 Run                            Assertions
 =============================  ===================================================================
-``make bench``                 compiled in, all ten runs
+``make bench``                 compiled in, all twelve runs
 ``make assertions`` (CI step)  planted faults, then ``make bench``, then the simulator
 Sign-off, both levels          not compiled in (see below)
 Sign-off gate simulation       not compiled in (netlists)
@@ -276,3 +276,252 @@ assertion.
 That rerun reused the build of the failed run (``--no-build``), so the
 whole ``make LANES=4 assertions`` with the new runs had not been run in one
 piece when this record was written.
+
+7 Restored checks
+=================
+
+Fourteen checks that were taken out of the RTL had no bound counterpart in
+``tb/assertions/``. They are restored as bound assertions in
+``tests/assertions/bound/``, one module for each RTL module that they watch,
+and the files of ``tb/`` are unchanged. They cover the crossing of the held
+access and the read data, which the top's sign-off configurations waive as
+qualified, the control's table access, in-flight counts and lookup strobes,
+and the splitter's prefix position and word buffer. Each module has the reset
+guard of section 1, on the reset of the module that it is bound to, so the
+two checks of the register port follow the ``reg_clk`` reset and the others
+the ``dsp_clk`` reset of their module. The checks are listed below.
+
+===============================  =================  ==============================================================
+Assertion                        Bound to           Invariant
+===============================  =================  ==============================================================
+``port_hold_stable``             ``lsdm_reg_port``  held access unchanged while ``request`` stays up
+``port_read_data_stable``        ``lsdm_reg_port``  ``read_data`` unchanged in the two cycles before ``ack_seen`` rises
+``control_hold_before_request``  ``lsdm_control``   held access unchanged in the two cycles before ``request_sync`` rises
+``control_hold_while_request``   ``lsdm_control``   held access unchanged while ``request_sync`` stays up
+``control_read_data_stable``     ``lsdm_control``   ``read_data`` unchanged while ``ack`` stays up
+``control_access_time``          ``lsdm_control``   a table access ends within 32 cycles
+``control_read_one_partition``   ``lsdm_control``   during a read only the partition read raises ``cfg_done``
+``control_done_pending``         ``lsdm_control``   outside a read only a pending partition raises ``cfg_done``
+``control_inflight_wrap``        ``lsdm_control``   no in-flight count of a mode counts up from 15
+``control_inflight_underflow``   ``lsdm_control``   no in-flight count of a mode counts down from 0
+``control_lookup_one_hot``       ``lsdm_control``   ``blk_lookup`` one-hot or zero
+``splitter_position_stale``      ``lsdm_splitter``  no extract and no pending prefix while ``position_stale`` is set
+``splitter_stored_words``        ``lsdm_splitter``  ``stored`` at most 8 words
+``splitter_payload_distance``    ``lsdm_splitter``  ``payload_distance`` at most 8 words
+===============================  =================  ==============================================================
+
+The bound of 32 cycles lies inside the shortest reset of 34 ``dsp_clk``
+cycles (specification, section 7.2), so that a request which a ``reg_clk``
+reset cuts is never answered after the reset. The two partition checks split
+the removed pair into a read and everything else, so that a fault can fire
+one of them alone. The in-flight checks take the control's own increment
+and decrement of each mode through the bind's port list.
+
+7.1 Where they run
+------------------
+
+The restored checks join every run that builds the bound assertions, at
+both lane counts, as listed below.
+
+===================================  ==========================================================
+Run                                  Restored checks
+===================================  ==========================================================
+``make bench``                       compiled in, all twelve runs of the release 1.1 bench
+``make assertions``, faults          compiled in, thirteen planted faults of their own
+``make assertions``, bench           compiled in, all twelve runs
+``make assertions``, simulator       compiled in, one planted fault and all twelve runs
+Sign-off, gate simulation            not compiled in (section 2)
+===================================  ==========================================================
+
+``make bench`` runs at both lane counts through ``scripts/bench_copy.py``
+on the design file of the lane count, whose bench is the release 1.1 bench
+of the patched copy. The script adds the files of
+``--assertions`` to the copy's assertion folder, so that the bench's own
+``run_bench.sh`` builds them. All three parts of ``make assertions`` take
+the design file at both lane counts. The designs name the patched copy
+``build/eco/src``, and every script reads it from the make file's
+``ECO_SRC`` (``--eco-src``), so a run in another build folder reads its own
+copy.
+
+7.2 Planted faults
+------------------
+
+``tests/assertions/run_faults.py`` plants one fault for each restored check
+but ``port_hold_stable`` (section 7.4), beside the fifteen of section 4 and
+in the same build. The faults and their runs are listed below. They take the
+same run at both lane counts.
+
+===============================  ===============================================================  ==================
+Assertion                        Planted fault                                                    Bench run
+===============================  ===============================================================  ==================
+``port_read_data_stable``        the control clears ``read_data`` in a ``dsp_clk`` reset          resets, seed 5
+``control_hold_before_request``  the control synchronizes the request in one stage                basic, seed 1
+``control_hold_while_request``   the port loads the held access whenever ``reg_req`` is low       resets, seed 5
+``control_read_data_stable``     the control reloads ``read_data`` while ``ack`` is up            basic, seed 1
+``control_access_time``          the interval table is granted only between groups                basic, seed 1
+``control_read_one_partition``   the control sends a table read to every partition                basic, seed 1
+``control_done_pending``         the control waits on one partition for a table write             basic, seed 1
+``control_inflight_wrap``        the in-flight count never counts down                            basic, seed 1
+``control_inflight_underflow``   a lookup counts down every mode                                  basic, seed 1
+``control_lookup_one_hot``       the spine also sends the first words of partitions 0 and 4 to    basic, seed 1
+                                 partitions 1 and 5
+``splitter_position_stale``      the splitter reads the prefix position while a descriptor waits  basic, seed 1
+``splitter_stored_words``        the head is taken one word before a pending prefix               stalls, seed 3
+``splitter_payload_distance``    the input register's word counts as stored for the payload       stalls, seed 3
+===============================  ===============================================================  ==================
+
+The fault of ``port_read_data_stable`` is the one that the comment on
+``read_data`` in the control warns of. It is caught where a ``dsp_clk``
+reset meets an acknowledge that is still in the port's synchronizer.
+
+7.3 Runs
+--------
+
+The runs were made on the RTL of commit 3107aec, which holds the mended
+register port and control and the ``PARITY_SOURCE`` register, with the
+assertion files, scripts and make targets of this section. Each lane
+count ran ``make assertions`` from an empty build folder with
+``ASSERTION_JOBS=4``, one after the other, on a machine shared with other
+work, so the times are rough.
+
+=============================  ======================  ======================
+Part                           Three lanes             Four lanes
+=============================  ======================  ======================
+Planted faults                 28 of 28 caught, 338 s  28 of 28 caught, 304 s
+                               (build 314 s)           (build 272 s)
+Bench with the assertions      12 of 12 pass,          12 of 12 pass,
+                               runs 19.1 s             runs 22.0 s
+Simulator                      2 bad cases caught,     2 bad cases caught,
+                               12 of 12 pass           12 of 12 pass
+Whole target                   695 s, exit 0           561 s, exit 0
+=============================  ======================  ======================
+
+``make bench`` from an empty bench folder passed 12 of 12 at both lane
+counts, with runs of 17.1 s at three lanes and 19.6 s at four. The
+four-lane fault run ended as follows. The three-lane lines are the same but
+for the case root and the times.
+
+::
+
+   CAUGHT port_read_data_stable             0.1 s  +test=resets +seed=5 +cases=tests/cases/l4  control clears read_data in a dsp_clk reset
+   CAUGHT control_hold_before_request       0.0 s  +test=basic +seed=1 +cases=tests/cases/l4  control synchronizes the request in one stage
+   CAUGHT control_hold_while_request        0.1 s  +test=resets +seed=5 +cases=tests/cases/l4  port loads the held access whenever reg_req is low
+   CAUGHT control_read_data_stable          0.1 s  +test=basic +seed=1 +cases=tests/cases/l4  control reloads read_data while ack is up
+   CAUGHT control_access_time               1.3 s  +test=basic +seed=1 +cases=tests/cases/l4  interval table granted only between groups
+   CAUGHT control_read_one_partition        1.0 s  +test=basic +seed=1 +cases=tests/cases/l4  control sends a table read to every partition
+   CAUGHT control_done_pending              0.2 s  +test=basic +seed=1 +cases=tests/cases/l4  control waits on one partition for a table write
+   CAUGHT control_inflight_wrap             1.4 s  +test=basic +seed=1 +cases=tests/cases/l4  in-flight count never counts down
+   CAUGHT control_inflight_underflow        1.3 s  +test=basic +seed=1 +cases=tests/cases/l4  a lookup counts down every mode
+   CAUGHT control_lookup_one_hot            1.4 s  +test=basic +seed=1 +cases=tests/cases/l4  spine sends the first word of a block to the next partition too
+   CAUGHT splitter_position_stale           1.2 s  +test=basic +seed=1 +cases=tests/cases/l4  splitter reads the prefix position while a descriptor waits
+   CAUGHT splitter_stored_words             0.9 s  +test=stalls +seed=3 +cases=tests/cases/l4  splitter takes the head one word before a pending prefix
+   CAUGHT splitter_payload_distance         0.9 s  +test=stalls +seed=3 +cases=tests/cases/l4  splitter counts the word in its input register as stored
+   faults took 304 s with the build
+   run_faults: every fault caught by its own assertion
+
+The simulator's second bad case is the fault of
+``control_hold_before_request``, which it stopped on that assertion at both
+lane counts. Each of the thirteen restored faults, run to the end in the
+simulator by hand at both lane counts, fired its own assertion first.
+
+Verilator stops at the first failed assertion. Run on past it, with
+Verilator's error limit raised and in the simulator, five of the restored
+faults also fire later assertions, the same in both, as listed below.
+
+===============================  ==================================================================
+Planted fault of                 Later assertions
+===============================  ==================================================================
+``control_hold_while_request``   ``port_hold_stable``
+``control_inflight_wrap``        ``control_inflight_underflow``
+``control_lookup_one_hot``       ``splitter_word_credits``, ``lookup_slot_credits``,
+                                 ``group_start_blocks_whole``, at three lanes also
+                                 ``buffer_word_credits``
+``splitter_position_stale``      ``splitter_stored_words``
+``control_read_one_partition``   ``control_done_pending``, at four lanes only
+===============================  ==================================================================
+
+Run on the same way in Verilator, the faults of section 4 set off the later
+assertions named in section 5 at three lanes. At four lanes
+``splitter_slot_credits`` is followed by ``lookup_slot_credits`` alone,
+``assembler_output_credits`` by ``reorder_output_credits``, and
+``lookup_slot_credits`` by ``group_start_blocks_whole``.
+
+With ``+assertion_counts`` the bench prints how often the crossing and
+access checks were judged. Over the twelve runs each lane count checked
+between 294 and 853 acknowledges and between 301 and 858 requests a run,
+and up to 463 table accesses. The longest table access was 6 cycles at
+either lane count, against the bound of 32. The two ``resets`` runs make no
+table access, so ``control_access_time`` is judged there on none.
+
+The table below compares the checks before and after this change.
+
+==========================================  ===========  ===========
+Protocol checks                             Before       After
+==========================================  ===========  ===========
+Bound assertions                            15           29
+Of these, seen to fire first on a fault     15           28
+Removed checks with no bound counterpart    14           0
+Planted faults at each lane count           15           28
+==========================================  ===========  ===========
+
+7.4 The held access at the port
+-------------------------------
+
+No planted fault makes ``port_hold_stable`` fire first. The held access
+is loaded from the host's bus, so a fault can only give it a new value under
+a live request where the host changes its bus, which the bench does only
+when a ``reg_clk`` reset cuts the request. While
+the control is out of reset its ``request_sync`` is up within three
+``dsp_clk`` cycles of the request, and ``control_hold_while_request``
+samples the same registers 8.5 times as often, so it fires first. The port's
+check alone sees a change while the control is in reset, when both resets
+cut the request, and in every run that does so a cut by the ``reg_clk``
+reset alone comes first. The fault of ``control_hold_while_request``, run on
+with Verilator's error limit raised in ``resets``, seed 5, shows both.
+
+::
+
+   [2515000] ASSERTION control_hold_while_request: held access 800000000002 changed to f7039507f5e7 while re...
+   [2522000] ASSERTION port_hold_stable: held access 800000000002 changed to f7039507f5e7 while the request ...
+   reset 22: dsp_rst_n 0, reg_rst_n 1, 32.000 ns, ended at 4660.130 ns
+   [4818000] ASSERTION port_hold_stable: held access 800000000004 changed to 7c9850db97fe while the request ...
+   reset 23: dsp_rst_n 1, reg_rst_n 1, 32.000 ns, ended at 4830.684 ns
+
+The run fired ``control_hold_while_request`` 10 times, each followed by
+``port_hold_stable`` one ``reg_clk`` cycle later, in the cuts by the
+``reg_clk`` reset alone, and ``port_hold_stable`` 9 times more on its own in
+the cuts by both resets. The run still ended with ``BENCH PASS``, because
+the cut request is repeated, so only the assertions see this fault.
+
+7.5 First choices that failed
+-----------------------------
+
+The first fault of ``splitter_stored_words`` held the head at the prefix
+during the two cycles of the lookup. It only fires the check if the buffer
+is full in those cycles with the prefix a word behind the payload. It
+passed ``stalls``, seed 3, and eight other runs, and the fault run reported
+it ``MISSED`` and failed. While no prefix is pending, ``stored`` and
+``payload_distance`` are the same count, so a fault that moves the payload
+position fires both at once. The fault now moves the head alone while a
+prefix is pending.
+
+The fault of ``splitter_payload_distance`` first took ``workload``. At four
+lanes the early read gave wrong beats there before either count left the
+buffer, so the bench failed with no assertion fired, and the four-lane fault
+run reported ``MISSED`` and failed. ``stalls``, seed 3, fills the
+buffer at both lane counts and is now the fault's run.
+
+7.6 Limits
+----------
+
+* ``port_hold_stable`` has no planted fault of its own (section 7.4).
+* The checks name internal signals of the three modules (``request_sync``,
+  ``table_busy``, ``pending``, ``g_inflight[m].increment``,
+  ``position_stale``, ``stored`` and others). A renamed signal stops the
+  build, which fails every part of the target.
+* The splitter's buffer of 8 words is a constant in the assertion module,
+  because it is a local parameter that a bind cannot read.
+* ``lane_within_stored_bits`` of section 1 takes the byte strobes of lanes 0
+  to 2 through its bind. At four lanes the strobe of lane 3 reads as 0, so
+  for contexts 12 to 15 the test that a byte read finds a word of its block
+  left is made only in the first step.

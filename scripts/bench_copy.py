@@ -11,9 +11,11 @@ and assertions) as tb/, and its case folder as tests/cases. An rtl/files.f
 gives the bench's defines and the file list, which the bench's run_bench.sh
 reads when it exists. Nothing of the bench is changed: its own run_bench.sh
 runs in the copy, with its own list of runs, which must be the design's
-plusargs lines less their +cases word. The design of the four-lane derivative
-(designs/lsdm_top_l4.json) names the release 1.1 bench of build/eco/src and
-the l4 cases.
+plusargs lines less their +cases word. The designs name the release 1.1 bench
+of build/eco/src, which --eco-src moves to another folder, and the
+four-lane design (designs/lsdm_top_l4.json) names the l4 cases. The bound
+assertions of --assertions join those of the bench's own assertions folder
+in the copy.
 """
 
 import argparse
@@ -47,18 +49,27 @@ def without_cases(plusargs):
     return " ".join(word for word in plusargs.split() if not word.startswith("+cases="))
 
 
+def design_path(name, eco_src):
+    # A design names the patched copy as build/eco/src
+    if eco_src is not None and Path(name).parts[:3] == ("build", "eco", "src"):
+        return ROOT / eco_src / Path(*Path(name).parts[3:])
+    return ROOT / name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, type=Path, help="design file, as designs/lsdm_top_l4.json")
     parser.add_argument("--work", required=True, type=Path, help="folder of the copy (src) and of the runs (run)")
     parser.add_argument("--cases", type=Path, help="case folder; default the bench's data folder of the design")
+    parser.add_argument("--eco-src", type=Path, help="folder of the patched copy that the design names build/eco/src")
+    parser.add_argument("--assertions", type=Path, help="folder of bound assertions added to the bench's own")
     parser.add_argument("pattern", nargs="?", default="", help="runs whose plusargs contain it, as run_bench.sh")
     args = parser.parse_args()
 
     design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
-    rtl_files = [ROOT / name for name in design["files"]]
-    bench_files = [ROOT / name for name in bench["files"]]
+    rtl_files = [design_path(name, args.eco_src) for name in design["files"]]
+    bench_files = [design_path(name, args.eco_src) for name in bench["files"]]
     defines = bench.get("defines") or design.get("defines") or []
     cases = ROOT / (args.cases or Path(bench["data"][0]))
 
@@ -70,6 +81,9 @@ def main():
     for path in rtl_files + bench_files + [tb_dir / "run_bench.sh", macro_dir]:
         if not path.exists():
             fail(f"missing {path}")
+    bound = sorted((ROOT / args.assertions).glob("*.sv")) if args.assertions else []
+    if args.assertions and not bound:
+        fail(f"no assertion file in {args.assertions}")
     if len({path.name for path in rtl_files}) != len(rtl_files):
         fail("two RTL files of the design share a name")
 
@@ -91,6 +105,10 @@ def main():
     for path in bench_files:
         if path.parent != tb_dir:
             shutil.copy2(path, src / "tb" / path.name)
+    for path in bound:
+        if (src / "tb" / "assertions" / path.name).exists():
+            fail(f"{path.name} is already one of the bench's assertion files")
+        shutil.copy2(path, src / "tb" / "assertions" / path.name)
     for name in case_names:
         shutil.copytree(cases / name, src / "tests" / "cases" / name)
 
@@ -121,7 +139,7 @@ def main():
              f"  bench:  {runs}\n  design: {wanted}")
     print(f"bench_copy: {src}: {len(rtl_files)} RTL files, {len(macros)} macro models, bench of {tb_dir}, "
           f"cases {', '.join(case_names)} of {cases.relative_to(ROOT)}, defines {' '.join(defines) or 'none'}, "
-          f"{len(runs)} runs", flush=True)
+          f"{len(bound)} bound assertion files added, {len(runs)} runs", flush=True)
 
     # The runs
     environment = dict(os.environ, BENCH_BUILD=str(work / "run"))

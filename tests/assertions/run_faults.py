@@ -119,6 +119,80 @@ FAULTS = [
             "assign advance     = load && (!queue_empty || (input_valid && !FAULT));")],
           "+test=basic +seed=1",
           "assembler queues every word, one cycle more to map_data"),
+
+    # Checks of tests/assertions/bound
+    Fault("port_read_data_stable", "lsdm_control.sv",
+          [("    if (start && !(table_write || table_read)) begin\n      read_data <= register_value;",
+            "    if (FAULT && reset) begin\n      read_data <= '0;\n"
+            "    end else if (start && !(table_write || table_read)) begin\n      read_data <= register_value;")],
+          "+test=resets +seed=5",
+          "control clears read_data in a dsp_clk reset"),
+    Fault("control_hold_before_request", "lsdm_control.sv",
+          [("  logic request_sync;\n",
+            "  logic request_sync;\n  logic request_stages;\n  logic request_once;\n"),
+           ("    .data_out (request_sync)\n  );\n",
+            "    .data_out (request_stages)\n  );\n\n"
+            "  always_ff @(posedge dsp_clk) begin\n    request_once <= request;\n  end\n\n"
+            "  assign request_sync = FAULT ? request_once : request_stages;\n")],
+          "+test=basic +seed=1",
+          "control synchronizes the request in one stage"),
+    Fault("control_hold_while_request", "lsdm_reg_port.sv",
+          [("    if (start) begin\n      hold_write <= reg_write;",
+            "    if (start || (FAULT && !reg_req)) begin\n      hold_write <= reg_write;")],
+          "+test=resets +seed=5",
+          "port loads the held access whenever reg_req is low"),
+    # The edit below matches the line as the fault above leaves it
+    Fault("control_read_data_stable", "lsdm_control.sv",
+          [("if (start && !(table_write || table_read)) begin",
+            "if ((start || (FAULT && ack)) && !(table_write || table_read)) begin")],
+          "+test=basic +seed=1",
+          "control reloads read_data while ack is up"),
+    Fault("control_access_time", "lsdm_step.sv",
+          [("assign config_grant  = config_request && !step_read;",
+            "assign config_grant  = config_request && !step_read && !(FAULT && active);")],
+          "+test=basic +seed=1",
+          "interval table granted only between groups"),
+    Fault("control_read_one_partition", "lsdm_control.sv",
+          [("cfg_req    <= table_write ? '1 : read_select;",
+            "cfg_req    <= (table_write || FAULT) ? '1 : read_select;")],
+          "+test=basic +seed=1",
+          "control sends a table read to every partition"),
+    Fault("control_done_pending", "lsdm_control.sv",
+          [("pending    <= table_write ? '1 : read_select;",
+            "pending    <= (table_write && !FAULT) ? '1 : read_select;")],
+          "+test=basic +seed=1",
+          "control waits on one partition for a table write"),
+    Fault("control_inflight_wrap", "lsdm_control.sv",
+          [("inflight[m] <= inflight[m] - 1'b1;",
+            "inflight[m] <= inflight[m] - INFLIGHT_BITS'(!FAULT);")],
+          "+test=basic +seed=1",
+          "in-flight count never counts down"),
+    Fault("control_inflight_underflow", "lsdm_control.sv",
+          [("assign decrement = lookup_any && lookup_mode == 2'(m);",
+            "assign decrement = lookup_any && (lookup_mode == 2'(m) || FAULT);")],
+          "+test=basic +seed=1",
+          "a lookup counts down every mode"),
+    Fault("control_lookup_one_hot", "lsdm_spine_row.sv",
+          [("blk_valid[i] <= row_hit && bus_partition[1:0] == 2'(i);",
+            "blk_valid[i] <= row_hit && (bus_partition[1:0] == 2'(i)"
+            " || (FAULT && i == 1 && bus_partition[1:0] == 2'd0 && bus_first));")],
+          "+test=basic +seed=1",
+          "spine sends the first word of a block to the next partition too"),
+    Fault("splitter_position_stale", "lsdm_splitter.sv",
+          [("assign prefix_pending = !in_block && !desc_valid &&",
+            "assign prefix_pending = !in_block && (!desc_valid || FAULT) &&")],
+          "+test=basic +seed=1",
+          "splitter reads the prefix position while a descriptor waits"),
+    Fault("splitter_stored_words", "lsdm_splitter.sv",
+          [("assign head           = prefix_pending ? prefix_position[POSITION_BITS-1:6] :",
+            "assign head           = prefix_pending ? prefix_position[POSITION_BITS-1:6] - WORD_BITS'(FAULT) :")],
+          "+test=stalls +seed=3",
+          "splitter takes the head one word before a pending prefix"),
+    Fault("splitter_payload_distance", "lsdm_splitter.sv",
+          [("assign payload_distance = tail - payload_position[POSITION_BITS-1:6];",
+            "assign payload_distance = tail - payload_position[POSITION_BITS-1:6] + WORD_BITS'(FAULT);")],
+          "+test=stalls +seed=3",
+          "splitter counts the word in its input register as stored"),
 ]
 
 FAULT_PACKAGE = """\
@@ -138,6 +212,9 @@ endpackage
 
 ASSERTION_LINE = re.compile(r"ASSERTION (\w+)")
 
+# Restored checks, bound beside the bench's own assertions
+BOUND = ROOT / "tests" / "assertions" / "bound"
+
 
 @dataclass
 class Bench:
@@ -145,21 +222,32 @@ class Bench:
     tb: Path
     defines: list
     cases: str
+    lanes: int
 
 
-# The derivative's design file names its RTL, its bench of release 1.1, its
-# define and its case root. Without one the copy is rtl/ with the bench of tb/.
-def read_design(name):
+# A design names the patched copy as build/eco/src, which eco_src moves
+def design_path(name, eco_src):
+    if eco_src is not None and Path(name).parts[:3] == ("build", "eco", "src"):
+        return ROOT / eco_src / Path(*Path(name).parts[3:])
+    return ROOT / name
+
+
+# The design file names the RTL, the bench, the lane define and the case
+# root. Without one the copy is rtl/ with the bench of tb/.
+def read_design(name, eco_src):
     design = json.loads((ROOT / name).read_text())
     bench = design["bench"]
-    tb_file = next((ROOT / path for path in bench["files"] if Path(path).name == f"{bench['top']}.sv"), None)
+    tb_file = next((design_path(path, eco_src) for path in bench["files"]
+                    if Path(path).name == f"{bench['top']}.sv"), None)
     if tb_file is None:
         fail(f"no {bench['top']}.sv among the bench files of {name}")
-    rtl = [ROOT / path for path in design["files"]]
+    rtl = [design_path(path, eco_src) for path in design["files"]]
     for path in rtl + [tb_file.parent / "assertions", ROOT / bench["data"][0]]:
         if not path.exists():
             fail(f"missing {path}")
-    return Bench(rtl, tb_file.parent, bench.get("defines") or design.get("defines") or [], bench["data"][0])
+    defines = bench.get("defines") or design.get("defines") or []
+    lanes = next((int(define.split("=")[1]) for define in defines if define.startswith("LSDM_LANES=")), 3)
+    return Bench(rtl, tb_file.parent, defines, bench["data"][0], lanes)
 
 
 def fail(message):
@@ -205,6 +293,7 @@ def build(work, rtl, jobs, bench):
     sources += sorted(str(path) for path in (tb / "cells").glob("*.sv"))
     sources += [str(tb / "lsdm_tb.sv")]
     sources += sorted(str(path) for path in (tb / "assertions").glob("*.sv"))
+    sources += sorted(str(path) for path in BOUND.glob("*.sv"))
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique",
@@ -250,16 +339,20 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="build jobs")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--only", help="comma-separated assertion names")
-    parser.add_argument("--design", help="design file of the derivative, as designs/lsdm_top_l4.json")
+    parser.add_argument("--design", help="design file, as design.json or designs/lsdm_top_l4.json")
+    parser.add_argument("--eco-src", help="folder of the patched copy that the design names build/eco/src")
     args = parser.parse_args()
 
-    bench = read_design(args.design) if args.design else None
+    if not list(BOUND.glob("*.sv")):
+        fail(f"no assertion file in {BOUND}")
+    bench = read_design(args.design, args.eco_src) if args.design else None
     if bench is not None:
         # At four lanes the workload never fills an input buffer or a bit
         # store, so the faults that need a full one take a run with stalls.
         for fault in FAULTS:
-            fault.plusargs = f"{fault.derivative_plusargs or fault.plusargs} +cases={bench.cases}"
-        print(f"design {args.design}: bench of {bench.tb.relative_to(ROOT)}, cases {bench.cases}, "
+            plusargs = fault.derivative_plusargs if bench.lanes == 4 and fault.derivative_plusargs else fault.plusargs
+            fault.plusargs = f"{plusargs} +cases={bench.cases}"
+        print(f"design {args.design}: bench of {bench.tb}, cases {bench.cases}, "
               f"defines {' '.join(bench.defines) or 'none'}")
 
     work = Path(args.work).resolve()

@@ -8,18 +8,21 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 
-# Options: --design names the derivative's design file
+# Options: --design names the design file, --eco-src the folder of the
+# patched copy that it names build/eco/src
 design=
+eco_src=
 positional=()
 while [ $# -gt 0 ]; do
   case $1 in
     --design) design=${2:-}; shift ;;
+    --eco-src) eco_src=${2:-}; shift ;;
     *) positional+=("$1") ;;
   esac
   shift
 done
 if [ ${#positional[@]} -eq 0 ] || [ ${#positional[@]} -gt 2 ]; then
-  echo "usage: run_simulator.sh WORK [PATTERN] [--design FILE]"
+  echo "usage: run_simulator.sh WORK [PATTERN] [--design FILE] [--eco-src DIR]"
   exit 2
 fi
 work=${positional[0]}
@@ -48,19 +51,25 @@ runs=(
 )
 
 bench=tb
+bound=tests/assertions/bound
 defines=()
 cases=()
 clean=rtl
 
-# The derivative's RTL, bench, define, case root and runs
+# The design's RTL, bench, define, case root and runs
 if [ -n "$design" ]; then
+  # A path of the patched copy moves to --eco-src. The defines are the
+  # bench's, else the design's, else none.
   design_list() {
     python3 -c 'import functools, json, sys; \
-value = functools.reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
-print("\n".join(value) if isinstance(value, list) else value)' "$design" "$@"
+design = json.load(open(sys.argv[1])); \
+value = design["bench"].get("defines") or design.get("defines") or [] if sys.argv[3:] == ["defines"] \
+  else functools.reduce(lambda node, key: node[key], sys.argv[3:], design); \
+moved = lambda name: sys.argv[2] + name[len("build/eco/src"):] if sys.argv[2] and name.startswith("build/eco/src/") else name; \
+print("\n".join(map(moved, value)) if isinstance(value, list) else value)' "$design" "$eco_src" "$@"
   }
   if ! files=$(design_list files) || ! bench_files=$(design_list bench files) \
-     || ! define_list=$(design_list bench defines) || ! case_list=$(design_list bench data) \
+     || ! define_list=$(design_list defines) || ! case_list=$(design_list bench data) \
      || ! run_list=$(design_list bench plusargs); then
     echo "run_simulator: cannot read $design"
     exit 2
@@ -86,6 +95,10 @@ for path in "$bench/lsdm_tb.sv" "$bench/assertions" "${case_root:-tests/cases}";
     exit 2
   fi
 done
+if ! ls "$bound"/*.sv > /dev/null 2>&1; then
+  echo "run_simulator: no assertion file in $bound"
+  exit 2
+fi
 
 # The bench's own SRAM models stand in for those of rtl/macros
 rtl_sources() {
@@ -98,7 +111,7 @@ rtl_sources() {
     [ -f "$bench/models/$(basename "$file")" ] && continue
     echo "$file"
   done
-  ls "$bench"/models/*.sv "$bench"/cells/*.sv "$bench/lsdm_tb.sv" "$bench"/assertions/*.sv
+  ls "$bench"/models/*.sv "$bench"/cells/*.sv "$bench/lsdm_tb.sv" "$bench"/assertions/*.sv "$bound"/*.sv
 }
 
 # $1 log name, $2 plusargs, rest the sources
@@ -112,25 +125,26 @@ simulate() {
   seconds=$((SECONDS - start))
 }
 
-# Bad case: a planted fault of the fault run, which the simulator must stop
-# on its own assertion
-bad_fault=lookup_latency
-bad_number=$(python3 -c 'import sys; sys.path.insert(0, "tests/assertions"); import run_faults; \
-  print([fault.assertion for fault in run_faults.FAULTS].index(sys.argv[1]))' "$bad_fault")
+# Bad cases: planted faults of the fault run, which the simulator must stop
+# on their own assertions, one of the bench's and one of tests/assertions/bound
 if [ ! -f "$faults/lsdm_faults.sv" ]; then
   echo "run_simulator: no planted copy in $faults, run the fault run first"
   exit 2
 fi
 mapfile -t sources < <(rtl_sources "$faults/rtl")
-simulate "fault_$bad_fault" "+fault=$bad_number +test=basic +seed=1 ${cases[*]}" \
-  "$faults/lsdm_faults.sv" "${sources[@]}"
-first=$(grep -o -m 1 "ASSERTION [a-z_]*" "$work/logs/fault_$bad_fault.log" | cut -d' ' -f2)
-if [ $status -eq 0 ] || [ "$first" != "$bad_fault" ]; then
-  tail -n 20 "$work/logs/fault_$bad_fault.log"
-  echo "run_simulator: the planted fault of $bad_fault was not caught by it (exit $status, first ${first:-none})"
-  exit 1
-fi
-printf "%-7s %-30s %5d s  planted fault, exit %d\n" CAUGHT "$bad_fault" "$seconds" "$status"
+for bad_fault in lookup_latency control_hold_before_request; do
+  bad_number=$(python3 -c 'import sys; sys.path.insert(0, "tests/assertions"); import run_faults; \
+    print([fault.assertion for fault in run_faults.FAULTS].index(sys.argv[1]))' "$bad_fault")
+  simulate "fault_$bad_fault" "+fault=$bad_number +test=basic +seed=1 ${cases[*]}" \
+    "$faults/lsdm_faults.sv" "${sources[@]}"
+  first=$(grep -o -m 1 "ASSERTION [a-z_]*" "$work/logs/fault_$bad_fault.log" | cut -d' ' -f2)
+  if [ $status -eq 0 ] || [ "$first" != "$bad_fault" ]; then
+    tail -n 20 "$work/logs/fault_$bad_fault.log"
+    echo "run_simulator: the planted fault of $bad_fault was not caught by it (exit $status, first ${first:-none})"
+    exit 1
+  fi
+  printf "%-7s %-30s %5d s  planted fault, exit %d\n" CAUGHT "$bad_fault" "$seconds" "$status"
+done
 
 # Clean RTL
 mapfile -t sources < <(rtl_sources "$clean")
