@@ -14,10 +14,10 @@ TOP_PINS     := $(TOP_VIEWS)/lsdm_top.pins.csv
 PART_PINS    := $(PART_DIR)/lsdm_part.pins.csv
 
 # Run whose build the committed tables describe
-PIN_ORDER_RUN ?= $(if $(LEVEL_SUFFIX),release_2_0,release)
+PIN_ORDER_RUN ?= held_requests
 
 # The tables are numbered under the section of the integration notes that
-# includes them, 2 for release 1.x and 10 for the derivative.
+# includes them, 2 at three lanes and 10 at four lanes.
 PIN_ORDER_SECTION ?= $(if $(LEVEL_SUFFIX),10,2)
 
 PIN_ORDER_LEVELS = --level lsdm_top $(TOP_DIR)/final.def $(TOP_ABSTRACT) $(TOP_DIR)/final.v $(TOP_PINS) \
