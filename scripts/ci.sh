@@ -145,7 +145,6 @@ build_lane() {
   step early_top         make BUILD="$BUILD" $TOP_ALONE early-top
   step placement         make BUILD="$BUILD" $TOP_ALONE place-part place-top
   step floorplan_targets make BUILD="$BUILD" $TOP_ALONE check-floorplan
-  step scan_chains       make BUILD="$BUILD" $TOP_ALONE scan-chains
   step no_256x64         make BUILD="$BUILD" $TOP_ALONE check-256x64
 }
 
@@ -163,7 +162,6 @@ build_l4_lane() {
   step early_top_l4         make $L4 $TOP_ALONE early-top
   step placement_l4         make $L4 $TOP_ALONE place-part place-top
   step floorplan_targets_l4 make $L4 $TOP_ALONE check-floorplan
-  step scan_chains_l4       make $L4 $TOP_ALONE scan-chains
   step no_256x64_l4         make $L4 $TOP_ALONE check-256x64
 }
 
