@@ -499,26 +499,31 @@ OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check
 # The own checks share no output, so OWN_JOBS of them may run at once.
 OWN_JOBS ?= 1
 
-# Each level's sign-off runs in the background once its layout is built,
-# while the builds and own checks go on in make, so that no two make calls
-# evaluate the content stamps at once. A dry run (make -n) still runs this
-# recipe for its make calls, so it only prints the sign-off commands.
+# The partition's sign-off runs in the background once its layout is built,
+# while the top is built and the own checks run in make, so that no two make
+# calls evaluate the content stamps at once. The top's sign-off starts only
+# when the partition's has ended, because its levels check needs the
+# partition's run to have passed on the same GDS. A dry run (make -n) still
+# runs this recipe for its make calls, so it only prints the sign-off
+# commands.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
-signoff_run = $(if $(DRY_RUN),echo) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-  --out $(BUILD)/signoff/$(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+signoff_command = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+  --out $(BUILD)/signoff/$(1)
+signoff_run = $(if $(DRY_RUN),echo '$(signoff_command)',$(signoff_command) > $(SIGNOFF_LOGS)/$(1).log 2>&1)
 
 # At three lanes the four-lane block is signed off by a make call of its own
 # in $(BUILD)/l4, which runs beside from the start, once the patched bench
 # that both read is made. Its log is shown at the end.
 SIGNOFF_FOUR_LANES = $(if $(LEVEL_SUFFIX),, \
   $(MAKE) eco-src || status=1; \
-  $(if $(DRY_RUN),echo) $(MAKE) LANES=4 BUILD=$(BUILD)/l4 ECO_SRC_READY=1 signoff \
-    > $(SIGNOFF_LOGS)/four_lanes.log 2>&1 & four_lanes=$$$$!;)
+  $(if $(DRY_RUN),echo '$(MAKE) LANES=4 BUILD=$(BUILD)/l4 ECO_SRC_READY=1 signoff', \
+    $(MAKE) LANES=4 BUILD=$(BUILD)/l4 ECO_SRC_READY=1 signoff > $(SIGNOFF_LOGS)/four_lanes.log 2>&1) \
+    & four_lanes=$$!;)
 SIGNOFF_FOUR_LANES_END = $(if $(LEVEL_SUFFIX),, \
-  wait $$$$four_lanes || status=1; \
+  wait $$four_lanes || status=1; \
   echo "---- four lanes, $(SIGNOFF_LOGS)/four_lanes.log"; \
-  tail -n 60 $(SIGNOFF_LOGS)/four_lanes.log;)
+  $(if $(DRY_RUN),,tail -n 60 $(SIGNOFF_LOGS)/four_lanes.log;))
 
 signoff:
 	status=0; \
@@ -527,11 +532,11 @@ signoff:
 	$(MAKE) $(PART_NETLIST) $(PART_FINAL) || status=1; \
 	$(call signoff_run,$(PART_LEVEL)) & part=$$!; \
 	$(MAKE) $(TOP_NETLIST) $(TOP_FINAL) views || status=1; \
-	$(call signoff_run,$(TOP_LEVEL)) & top=$$!; \
 	$(MAKE) -k -j $(OWN_JOBS) $(OWN_CHECKS) || status=1; \
-	$(if $(LEVEL_SUFFIX),$(MAKE) assertions || status=1;) \
 	wait $$part || status=1; \
 	cat $(SIGNOFF_LOGS)/$(PART_LEVEL).log; \
+	$(call signoff_run,$(TOP_LEVEL)) & top=$$!; \
+	$(if $(LEVEL_SUFFIX),$(MAKE) assertions || status=1;) \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/$(TOP_LEVEL).log; \
 	$(MAKE) -k ir-split || status=1; \
