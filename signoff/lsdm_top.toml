@@ -120,3 +120,20 @@ reason = "the layout swaps the flops for scan flops and stitches the chains, and
 top      = "lsdm_reg_reset_tb"
 files    = ["tests/benches/lsdm_reg_reset_tb.sv"]
 plusargs = ["+test=dsp_reset_held", "+test=reg_reset_held", "+test=staging", "+test=after_reset"]
+
+# -----------------------------------------------------------------------------
+# Planted faults of the parity source register
+# -----------------------------------------------------------------------------
+
+# Each is a patch of the control unit that the bench must catch
+[[fault]]
+patch = "tests/faults/parity_source_rotated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/parity_source_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/parity_source_clear_wins.patch"
+fails = "bench"

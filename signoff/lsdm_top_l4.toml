@@ -123,11 +123,10 @@ files    = ["tests/benches/lsdm_reg_reset_tb.sv"]
 plusargs = ["+test=dsp_reset_held", "+test=reg_reset_held", "+test=staging", "+test=after_reset"]
 
 # -----------------------------------------------------------------------------
-# Planted faults of the patched control unit
+# Planted faults of the parity source register
 # -----------------------------------------------------------------------------
 
-# Each is a patch of the ECO's copy of the sources, which make eco-src writes
-# before the sign-off runs.
+# Each is a patch of the control unit that the bench must catch
 [[fault]]
 patch = "tests/faults/parity_source_rotated.patch"
 fails = "bench"
