@@ -503,7 +503,8 @@ OWN_JOBS ?= 1
 # while the top is built and the own checks run in make, so that no two make
 # calls evaluate the content stamps at once. The top's sign-off starts only
 # when the partition's has ended, because its levels check needs the
-# partition's run to have passed on the same GDS. A dry run (make -n) still
+# partition's run to have passed on the same GDS, and its power and IR
+# checks take each partition's power from that run. A dry run (make -n) still
 # runs this recipe for its make calls, so it only prints the sign-off
 # commands.
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
