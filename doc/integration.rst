@@ -11,12 +11,7 @@ Lumpsucker-DM integration notes
 
 The hand-off views of both levels are built by ``make views`` into
 ``build/views/lsdm_part`` and ``build/views/lsdm_top``, and ``make
-views-check`` reads each of them back (run ``views``). The views of release
-1.1 are built by ``make views-eco`` into ``build/eco/views``, with the same
-file names, from the ECO'd top and the unchanged partition, and ``make
-views-check-eco`` reads them back. The ports, pins, pin order, outline and
-abstract layers of release 1.1 are those of 1.0 (specification, section 11).
-The files of a level are listed below, with ``LEVEL`` for ``lsdm_part`` or
+views-check`` reads each of them back (run ``views``). The files of a level are listed below, with ``LEVEL`` for ``lsdm_part`` or
 ``lsdm_top``.
 
 ==============================  ===================================================
@@ -107,7 +102,7 @@ them is inside the top. Each clock pin is timed with a BUFx2 driving it, as
 every input is. The roots of both trees stand about 30 um from their pins,
 at the foot of the middle channel (specification, section 7.4), and every
 pin of both trees, the partitions' included, sees a transition of at most
-75 ps at every corner (run ``release``, check ``clock-slew``).
+75 ps at every corner (run ``held_requests``, check ``clock-slew``).
 
 The latencies below are the mean clock arrival at the registers, from the
 pin, in the functional mode. They are the figures that the port budgets
@@ -118,8 +113,8 @@ estimates (section 7).
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-dsp_clk     618        438        336
-reg_clk     308        220        169
+dsp_clk     639        458        353
+reg_clk     300        215        166
 ==========  =========  =========  =========
 
 Inside a partition, ``dsp_clk`` reaches the registers 292 ps after the
@@ -131,9 +126,11 @@ partition's pin at SS, 206 ps at TT and 157 ps at FF.
 Both resets are asynchronous at the pins, active low, and synchronized
 inside. Each must be held low for at least four ``reg_clk`` cycles and 34
 ``dsp_clk`` cycles, which is 32 ns at the rated clocks (specification,
-section 7.2). The host reloads
-``CTRL`` after a ``dsp_clk`` reset, and the tables keep their contents. No
-port accepts a transfer while the logic behind it is in reset.
+section 7.2). The host reloads ``CTRL`` after a ``dsp_clk`` reset, and the
+tables and the ``COMP_LOW`` staging word keep their contents. A register
+request that the host holds through a reset is answered as the interface
+specification, section 2.1, states. No port accepts a transfer while the
+logic behind it is in reset.
 
 5 Fixed latencies
 =================
@@ -159,57 +156,48 @@ only, so a chain inverts its data at every flop, and the test program
 follows the chain lists that the layout writes (``reports/scan_chains.txt``
 of each level).
 
-The chains are numbered as listed below. The four-lane derivative keeps the
+The chains are numbered as listed below. At four lanes the block keeps the
 100 ports and gives one chain of each partition to the top
 (specification, section 12.7).
 
-==============  ===========================  ==============  ==============
-Release         Partition p                  Top, dsp_clk    Top, reg_clk
-==============  ===========================  ==============  ==============
-1.0 and 1.1     12p to 12p + 11 (0 to 95)    96 to 98        99
-2.0             11p to 11p + 10 (0 to 87)    88 to 98        99
-==============  ===========================  ==============  ==============
+===========  ===========================  ==============  ==============
+Lanes        Partition p                  Top, dsp_clk    Top, reg_clk
+===========  ===========================  ==============  ==============
+3            12p to 12p + 11 (0 to 95)    96 to 98        99
+4            11p to 11p + 10 (0 to 87)    88 to 98        99
+===========  ===========================  ==============  ==============
 
 Every chain holds at most 1,500 flops, and the room that is left on a chain
 takes the scan flops of a later ECO. The flops and the free room of every
-chain are listed below.
+chain are listed below, from the scan stitching of run ``held_requests``.
 
-=======  ============  ========  ===================  ===============  =======================
-Release  Chains        Clock     Flops                Free             Source
-=======  ============  ========  ===================  ===============  =======================
-1.0      0 to 95       dsp_clk   984 or 985           515 or 516       run ``release``
-1.0      96            dsp_clk   1,481                19               run ``release``
-1.0      97, 98        dsp_clk   1,482                18               run ``release``
-1.0      99            reg_clk   89                   1,411            run ``release``
-1.1      0 to 95       dsp_clk   984 or 985           515 or 516       run ``release``
-1.1      96            dsp_clk   1,481                19               run ``eco_parity``
-1.1      97            dsp_clk   1,482                18               run ``eco_parity``
-1.1      98            dsp_clk   1,498                2                run ``eco_parity``
-1.1      99            reg_clk   89                   1,411            run ``eco_parity``
-2.0      0 to 87       dsp_clk   1,400 or 1,401       99 or 100        ``build/l4``, scan
-                                                                       stitching
-2.0      88 to 98      dsp_clk   405 or 406           1,094 or 1,095   ``build/l4``, scan
-                                                                       stitching
-2.0      99            reg_clk   89                   1,411            ``build/l4``, scan
-                                                                       stitching
-=======  ============  ========  ===================  ===============  =======================
+=====  ============  ========  ===================  ===============
+Lanes  Chains        Clock     Flops                Free
+=====  ============  ========  ===================  ===============
+3      0 to 95       dsp_clk   984 or 985           515 or 516
+3      96 to 98      dsp_clk   1,487                13
+3      99            reg_clk   90                   1,410
+4      0 to 87       dsp_clk   1,400 or 1,401       99 or 100
+4      88 to 98      dsp_clk   405 or 406           1,094 or 1,095
+4      99            reg_clk   90                   1,410
+=====  ============  ========  ===================  ===============
 
-The longest chain of the 1.1 top, chain 98, holds 1,498 flops, so a further
-ECO on that top has room for two flops on it. Chains 96 and 97 have room for
-19 and 18.
+The three ``dsp_clk`` chains of the three-lane top hold 1,487 flops each,
+so a further ECO there has room for 13 flops on each.
 
 7 Power and estimates
 =====================
 
 The power of the sustained workload run, in which the block gives 24
-amplitudes a cycle, is listed below at TT (sign-off, run ``release``).
+amplitudes a cycle, is listed below at TT (sign-off, run
+``held_requests``).
 
 ==========================  ===============  ===============
 Figure                      Partition (mW)   Block (mW)
 ==========================  ===============  ===============
-Total                       29.7             240.9
+Total                       29.7             241.2
 Macros                      22.4 (SRAMs)     238.0 (partitions)
-Clock network               1.83             1.26 (top's own)
+Clock network               1.83             1.44 (top's own)
 Leakage                     0.70             0.02 (top's own)
 ==========================  ===============  ===============
 
@@ -227,12 +215,13 @@ setup, hold, latency, power and IR figure that includes an SRAM is therefore
 an estimate. The top's own sign-off times each partition by its timing view,
 so the top's figures are estimates too. Flat timing, in which both levels'
 routed netlists and parasitics are linked, gives the figures on the real
-netlists (README, section 1). It still uses the SRAMs' typical view.
+netlists (README, section 1). It still uses the SRAMs' typical view, with
+the partition's derate of 10%.
 
 8 Known weaknesses
 ==================
 
-The weaknesses of the released block are listed in the README, section 6.
+The weaknesses of the block are listed in the README, section 6.
 Those that bear on integration are these.
 
 * The stand-alone constraints hold at SS for setup and FF for hold. A check
@@ -242,23 +231,24 @@ Those that bear on integration are these.
 * No chip-level router placed the abstract, and sign-off was not run on the
   hand-off views themselves. They were read back as section 1 says.
 
-9 Derivative 2.0
-================
+9 Four lanes
+============
 
 9.1 Block
 ---------
 
-The four-lane derivative (specification, section 12) keeps the ports, pin
-edges, routing layers, clocks, resets, scan ports and register map of
-release 1.1. ``INFO`` reads 0x0000_1404. It gives 32 amplitudes a cycle, so
-the chip's four streams of 128 amplitudes take 16 blocks instead of the 24
-of release 1.x. The figures of this section come from run ``release_2_0``
+The four-lane block (specification, section 12) keeps the ports, pin
+edges, routing layers, clocks, resets, scan ports and register map of three
+lanes. ``INFO`` reads 0x0000_1404. It gives 32 amplitudes a cycle, so the
+chip's four streams of 128 amplitudes take 16 blocks instead of the 24 of
+three lanes. The figures of this section come from run ``held_requests``
 unless another run is named.
 
 The outlines are listed below.
 
 =========  ====================  ===========  ====================
-Level      1.x (um)              2.0 (um)     2.0 area (um2)
+Level      Three lanes (um)      Four lanes   Four lanes (um2)
+                                 (um)
 =========  ====================  ===========  ====================
 Partition  133.92 x 125.28       149.47 x     20,663
                                  138.24
@@ -271,30 +261,28 @@ Block      574.99 x 311.04       637.20 x     214,711
 
 The hand-off views are built by ``make LANES=4 views`` in ``build/l4/views``
 with the file names of section 1, and ``make LANES=4 views-check`` reads them
-back as in release 1.x. Each Liberty view was written in a session of its own
-corner. The cell names stay ``lsdm_part`` and ``lsdm_top``, so a chip holds
-the views of one release only. In run ``first_pass_l4`` the read-back found
-every Liberty pin in the abstract, 3,319 free M7 tracks on the top, the GDS
-extent equal to each outline, and the same setup and hold slack from the
-stand-alone constraints as from the project's at each corner where they hold.
-The run ``release_2_0`` built and read them back again from a clean
-checkout, with the same netlists, DEF files and parasitics.
+back as at three lanes. Each Liberty view was written in a session of its
+own corner. The cell names stay ``lsdm_part`` and ``lsdm_top``, so a chip
+holds the views of one lane count only. In run ``held_requests`` the
+read-back passed for the LEF, Liberty, SDC and GDS views of both levels.
 
 9.3 Pins
 --------
 
-The pins stay on their 1.x edges and layers (M4 and M6 on the west and east
-edges, M3 and M5 on the south edge), but every position moves with the
-larger outline, and the order of the pins along an edge is that of the
-router's pin placement for 2.0. A neighbor must therefore take the order of
-section 9.5 and not that of release 1.x. The span of each edge is listed
-below.
+The pins stay on the edges and layers of three lanes (M4 and M6 on the west
+and east edges, M3 and M5 on the south edge), but every position moves with
+the larger outline, and the order of the pins along an edge is that of the
+router's pin placement for each lane count. A neighbor must therefore take
+the order of section 10 at four lanes and that of section 2 at three. The
+layouts of run ``held_requests`` moved the west and east pins of both tops
+against releases 1.x and 2.0, so the orders of those releases no longer
+hold. The span of each edge is listed below.
 
 =====  ====  ========================  ========================
-Edge   Pins  1.x span (um)             2.0 span (um)
+Edge   Pins  Three lanes (um)          Four lanes (um)
 =====  ====  ========================  ========================
-West   66    y 145.62 to 167.00        y 158.84 to 177.95
-East   66    y 150.78 to 163.79        y 162.11 to 176.34
+West   66    y 146.94 to 167.58        y 159.04 to 179.92
+East   66    y 150.78 to 163.74        y 161.49 to 175.93
 South  288   x 85.98 to 531.55         x 95.88 to 589.08
 =====  ====  ========================  ========================
 
@@ -307,22 +295,22 @@ the registers is listed below (sign-off, ``clocks``).
 ==========================  =========  =========  =========
 Clock                       SS (ps)    TT (ps)    FF (ps)
 ==========================  =========  =========  =========
-``dsp_clk``, block          723        518        400
-``reg_clk``, block          327        235        182
+``dsp_clk``, block          742        532        411
+``reg_clk``, block          286        208        162
 ``dsp_clk``, in partition   362        256        196
 ==========================  =========  =========  =========
 
-The workload's power at TT is 32.24 mW a partition and 261.26 mW for the
+The workload's power at TT is 32.24 mW a partition and 261.29 mW for the
 block, of which 257.89 mW is the eight partitions. The static drop is
 0.467% in a partition against its share of 0.8%, and 1.414% in the top
 against 2.2%, 1.88% of the 3% together (check ``ir-split``). Power, drop and
 every latency rest on the typical SRAM view and on the partitions' own
 views, as section 7 says, so they are estimates.
 
-The scan chains and their free room are listed in section 6. Every 2.0 chain
-has room for at least 99 flops.
+The scan chains and their free room are listed in section 6. Every
+four-lane chain has room for at least 99 flops.
 
-10 Pin order of derivative 2.0
-==============================
+10 Pin order at four lanes
+==========================
 
 .. include:: pin_order_l4.rst

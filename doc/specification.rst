@@ -42,7 +42,7 @@ Figure                        Value                  Note
 Clock ``dsp_clk``             1.0625 GHz (941 ps)    136 GBd over 128 symbols
 Clock ``reg_clk``             125 MHz                asynchronous
 Partitions                    8                      two rows of four
-Lanes per partition           ``LANES``              3 in 1.x, 4 in 2.0
+Lanes per partition           ``LANES``              3 or 4, a build parameter
 Contexts per partition        4 x ``LANES``          one codeword each
 Codeword length               256 amplitudes         2 bits each
 Throughput                    8 x ``LANES`` ampl.    per ``dsp_clk`` cycle
@@ -58,7 +58,9 @@ The RTL is frozen at commit 07a266b. At that commit both levels reach 100%
 of lines and branches with the testbench of commit 352c2c3, every drawn
 mutant is caught, and both levels are routed to GDS. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review item or a failing
-test, which its commit message names.
+test, which its commit message names. Two such changes followed, listed in
+the README, section 4: the register ``PARITY_SOURCE`` taken into the RTL,
+and the mends of requests held through a reset (section 7.2).
 
 The outline is frozen with the RTL. The partition's die is 133.92 x
 125.28 um (16,777 um2) and the block's 574.99 x 311.04 um (178,846 um2)
@@ -842,8 +844,8 @@ top. Each partition therefore keeps 11 chains and gives its twelfth to the
 top, which gets 11 ``dsp_clk`` chains and one ``reg_clk`` chain.
 
 The chains are listed below, with partition p on chains 11p to
-11p + 10 (0 to 87 in all). The free room of every chain of releases 1.0,
-1.1 and 2.0 is given in the integration notes, section 6.
+11p + 10 (0 to 87 in all). The free room of every chain at both lane
+counts is given in the integration notes, section 6.
 
 ===========  ============  ==========  ====================  ===========================
 Chains       Level         Clock       Flops                 Source
@@ -851,7 +853,7 @@ Chains       Level         Clock       Flops                 Source
 11p to       partition p   dsp_clk     1,400 or 1,401        ``build/l4``, scan stitching
 11p + 10
 88 to 98     top           dsp_clk     405 or 406            ``build/l4``, scan stitching
-99           top           reg_clk     89                    ``build/l4``, scan stitching
+99           top           reg_clk     90                    ``build/l4``, scan stitching
 ===========  ============  ==========  ====================  ===========================
 
 12.8 RTL freeze

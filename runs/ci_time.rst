@@ -171,3 +171,29 @@ stopped after 30 minutes so as not to delay the release, with 12 steps
 passed, the two assertion steps failed and the function lanes unfinished.
 It gives no time for CI, and it is not counted as a pass.
 
+
+6 Landing of release 2.0 and the reset mends
+============================================
+
+The landing CI of commit 2a91855, the last commit of release 2.0, passed in
+1,579 s (26 minutes 19 seconds), above the aim of 20 minutes.
+
+CI was then run with ``bash .ci/run`` in a fresh clone of commit 3ba8641,
+at niceness 10, beside the sign-off of both tops and the own checks of four
+lanes, with the load between 13 and 26 on the 15 cores. All 28 steps ended,
+and 26 passed. The top's function step was the longest at 1,875 s. The two
+steps of the
+scan chain check failed, because CI builds the top without the partition's
+timing view and the top's scan stage needs it: the stitch stopped when the
+timer found no Liberty of the slow corner for the cell ``lsdm_part``. The
+check was taken out of CI (commit 84f21fa) and stays in ``make
+signoff``. The run shared the machine, so it gives no time for CI, and with
+two failed steps it is not a pass.
+
+CI was run again on commit 84f21fa in a fresh clone with an empty ``HOME``
+and an empty build folder, at niceness 10, beside the sign-off of both tops.
+All 26 steps passed (``26 passed, 0 failed``) in 19 minutes 17 seconds, from
+12:23:07 to 12:42:24. The longest step was the three-lane top's function
+run (1,154 s), then the four-lane assertions (1,054 s), and the synthesis
+and placement steps took under a minute each. It shared the machine, so the
+landing CI of this commit is the first measurement of CI alone.

@@ -467,3 +467,47 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,148
      - 18,968
+   * - held_requests, partition, three lanes
+     - eaf9622
+     - lsdm_part
+     - sign-off of each level, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,251
+     - 39,139
+   * - held_requests, top, three lanes
+     - eaf9622
+     - lsdm_top
+     - sign-off of each level, SIGNOFF PASS
+     - +84.3
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 3,270
+     - 19,634
+   * - held_requests, partition, four lanes
+     - eaf9622
+     - lsdm_part_l4
+     - sign-off of each level, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,697
+     - 52,871
+   * - held_requests, top, four lanes
+     - eaf9622
+     - lsdm_top_l4
+     - sign-off of each level, SIGNOFF PASS
+     - +40.8
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 3,267
+     - 19,614
