@@ -197,3 +197,9 @@ All 26 steps passed (``26 passed, 0 failed``) in 19 minutes 17 seconds, from
 run (1,154 s), then the four-lane assertions (1,054 s), and the synthesis
 and placement steps took under a minute each. It shared the machine, so the
 landing CI of this commit is the first measurement of CI alone.
+
+On commit b2d878e, in a fresh clone with an empty ``HOME`` and an empty
+build folder, alone on the machine, CI passed all 26 steps (``26 passed, 0
+failed``) in 15 minutes 35 seconds, from 14:06:23 to 14:21:58, within the
+aim of 20 minutes. The three-lane top's function run was the longest step
+(933 s), then the four-lane top's (852 s).
