@@ -76,11 +76,14 @@ module lsdm_reg_port (
     end
   end
 
-  // Answered request, kept through both resets until reg_req falls
+  // Answered request, kept through both resets until reg_req falls. It is
+  // set only in a cycle where reg_ack rises, because an acknowledge that the
+  // port's own reset holds low never reaches the host, and that request must
+  // be started again after the resets.
   always_ff @(posedge reg_clk) begin
     if (!reg_req) begin
       answered <= 1'b0;
-    end else if (finish) begin
+    end else if (finish && !reset) begin
       answered <= 1'b1;
     end
   end
