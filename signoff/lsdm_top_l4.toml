@@ -120,7 +120,7 @@ reason = "the layout swaps the flops for scan flops and stitches the chains, and
 [[extra_bench]]
 top      = "lsdm_reg_reset_tb"
 files    = ["tests/benches/lsdm_reg_reset_tb.sv"]
-plusargs = ["+test=dsp_reset_held", "+test=reg_reset_held", "+test=staging", "+test=after_reset"]
+plusargs = ["+test=dsp_reset_held", "+test=reg_reset_held", "+test=staging", "+test=after_reset", "+test=cut_request"]
 
 # -----------------------------------------------------------------------------
 # Planted faults of the parity source register

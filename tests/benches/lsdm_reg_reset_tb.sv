@@ -61,6 +61,18 @@ module lsdm_reg_reset_tb;
   // Idle fields, a write that must never be carried out
   localparam logic [31:0] IDLE_READ_PART = 32'd7;
 
+  // Accesses cut by a reg_clk reset and then a dsp_clk reset
+  localparam int CUT_WRITE_PART  = 0;
+  localparam int CUT_WRITE_CTRL  = 1;
+  localparam int CUT_WRITE_SPARE = 2;
+  localparam int CUT_READ_PART   = 3;
+
+  localparam logic [31:0] CUT_READ_PART_VALUE = 32'd2;
+  localparam logic [31:0] CUT_CTRL_VALUE      = 32'h5;
+  localparam logic [31:0] FLAG_UNMAPPED       = 32'h10;
+  localparam real         REQUEST_DELAY_NS    = 0.3;
+  localparam real         CUT_GAPS [6]        = '{3.1, 12.3, 21.5, 30.7, 39.9, 49.1};
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -247,6 +259,56 @@ module lsdm_reg_reset_tb;
     reset_job_kind  = kind;
     reset_job_delay = delay_ns;
     reset_job       = 1'b1;
+  endtask
+
+  // One reset alone, leaving the other reset as it is
+  realtime reg_fall_time;
+  realtime dsp_rise_time;
+
+  task automatic pulse_single(input int kind);
+    real length;
+    while (near_edge($realtime)) #(EDGE_GUARD_NS);
+    length = RESET_NS;
+    while (near_edge($realtime + length)) length = length + EDGE_GUARD_NS;
+    if (kind == RESET_REG) begin
+      reg_rst_n     = 1'b0;
+      reg_fall_time = $realtime;
+    end else begin
+      dsp_rst_n = 1'b0;
+    end
+    #(length);
+    if (kind == RESET_REG) begin
+      reg_rst_n = 1'b1;
+    end else begin
+      dsp_rst_n     = 1'b1;
+      dsp_rise_time = $realtime;
+    end
+  endtask
+
+  // A reg_clk reset and a dsp_clk reset that falls dsp_gap after it
+  bit  pair_job = 1'b0;
+  real pair_reg_delay;
+  real pair_dsp_gap;
+
+  initial begin
+    forever begin
+      wait (pair_job);
+      #(pair_reg_delay);
+      fork
+        pulse_single(RESET_REG);
+        begin
+          #(pair_dsp_gap);
+          pulse_single(RESET_DSP);
+        end
+      join
+      pair_job = 1'b0;
+    end
+  end
+
+  task automatic schedule_pair(input real reg_delay, input real dsp_gap);
+    pair_reg_delay = reg_delay;
+    pair_dsp_gap   = dsp_gap;
+    pair_job       = 1'b1;
   endtask
 
   // ==========================================================================
@@ -573,6 +635,83 @@ module lsdm_reg_reset_tb;
   endtask
 
   // ==========================================================================
+  // Request cut by both resets
+  // ==========================================================================
+
+  int acks_after_resets = 0;
+
+  function automatic string cut_name(input int access);
+    case (access)
+      CUT_WRITE_PART:  return "READ_PART write";
+      CUT_WRITE_CTRL:  return "CTRL write";
+      CUT_WRITE_SPARE: return "unmapped write";
+      default:         return "READ_PART read";
+    endcase
+  endfunction
+
+  // The host holds the request until reg_ack. An acknowledge seen before the
+  // dsp_clk reset ends belongs to an access that the reset then cleared, and
+  // one seen after it must come from an access carried out after the resets.
+  // Every case ends with a dsp_clk reset, so an effect before the reg_clk
+  // reset is always cleared and never hides a lost access.
+  task automatic cut_request(input int access, input real reg_delay, input real dsp_gap);
+    logic [31:0] data;
+    logic [31:0] read_part;
+    logic [31:0] ctrl;
+    logic [31:0] flags;
+    string       what;
+    bit          after;
+    string       order;
+    int          rises;
+    what = $sformatf("%s, reg_clk reset %0.1f ns after the request, dsp_clk reset %0.1f ns later",
+                     cut_name(access), reg_delay, dsp_gap);
+    set_base();
+
+    @(posedge reg_clk);
+    #(REQUEST_DELAY_NS);
+    ack_rises = 0;
+    case (access)
+      CUT_WRITE_PART:  raise(1'b1, ADDR_READ_PART, CUT_READ_PART_VALUE);
+      CUT_WRITE_CTRL:  raise(1'b1, ADDR_CTRL, CUT_CTRL_VALUE);
+      CUT_WRITE_SPARE: raise(1'b1, SPARE_ADDR, 32'hFFFF_FFFF);
+      default:         raise(1'b0, ADDR_READ_PART, 32'd0);
+    endcase
+    schedule_pair(reg_delay, dsp_gap);
+    wait_ack(what, data);
+    drop();
+    wait (!pair_job);
+    hold(SETTLE_CYCLES);
+    rises = ack_rises;
+    after = ack_time > dsp_rise_time;
+    order = after ? "after" : "before the end of";
+    if (after) acks_after_resets = acks_after_resets + 1;
+    $display("%s: acknowledged %0.1f ns after the reg_clk reset fell, %s the dsp_clk reset",
+             what, ack_time - reg_fall_time, order);
+
+    if (rises != 1) fail($sformatf("%s: reg_ack rose %0d times", what, rises));
+    read_part = 32'd0;
+    ctrl      = 32'd0;
+    flags     = 32'd0;
+    if (after) begin
+      case (access)
+        CUT_WRITE_PART:  read_part = CUT_READ_PART_VALUE;
+        CUT_WRITE_CTRL:  ctrl      = CUT_CTRL_VALUE;
+        CUT_WRITE_SPARE: flags     = FLAG_UNMAPPED;
+        default:         ;
+      endcase
+    end
+    if (access == CUT_READ_PART) begin
+      if (after && data !== 32'd0)
+        fail($sformatf("%s: read returns %h, expected 0 from after the resets", what, data));
+      if (!after && data !== BASE_READ_PART)
+        fail($sformatf("%s: read returns %h, expected %h", what, data, BASE_READ_PART));
+    end
+    expect_read(ADDR_READ_PART, read_part, {what, ", READ_PART"});
+    expect_read(ADDR_CTRL, ctrl, {what, ", CTRL"});
+    expect_read(ADDR_FLAGS, flags, {what, ", FLAGS"});
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -612,6 +751,20 @@ module lsdm_reg_reset_tb;
     end
   endtask
 
+  // The gap to the dsp_clk reset turns with each step of the reg_clk reset,
+  // so that every access meets several gaps inside the window.
+  task automatic test_cut_request();
+    int step;
+    step = 0;
+    for (real reg_delay = 0.5; reg_delay < 38.0; reg_delay += 1.7) begin
+      for (int access = CUT_WRITE_PART; access <= CUT_READ_PART; access++) begin
+        cut_request(access, reg_delay, CUT_GAPS[(step + access) % 6]);
+      end
+      step++;
+    end
+    if (acks_after_resets == 0) fail("no cut access was acknowledged after the resets");
+  endtask
+
   initial begin
     dsp_clk   = 1'b0;
     reg_clk   = 1'b0;
@@ -631,6 +784,8 @@ module lsdm_reg_reset_tb;
     ack_time        = 0.0;
     reset_fall_time = 0.0;
     reset_rise_time = 0.0;
+    reg_fall_time   = 0.0;
+    dsp_rise_time   = 0.0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "dsp_reset_held";
     if (!$value$plusargs("period_ns=%f", dsp_period_ns)) dsp_period_ns = 0.941;
@@ -664,6 +819,7 @@ module lsdm_reg_reset_tb;
       end
       "staging":        test_staging();
       "after_reset":    test_after_reset();
+      "cut_request":    test_cut_request();
       default:          fatal($sformatf("unknown test %s", test_name));
     endcase
 
