@@ -33,19 +33,19 @@ lsdm_top,amps_per_lane_cycle,8
 lsdm_top,bench_amps_per_cycle,24
 lsdm_top,bench_cycles,26437
 lsdm_top,bench_lanes,3
-lsdm_top,cell_area_um2,3269.51
+lsdm_top,cell_area_um2,3196.32
 lsdm_top,core_area_um2,100461
 lsdm_top,die_area_um2,178846
 lsdm_top,excepted_endpoints,752
 lsdm_top,exceptions,14
-lsdm_top,hold_slack_ns,0.013365
+lsdm_top,hold_slack_ns,0.012474
 lsdm_top,max_delays_ns,0.941
 lsdm_top,period_ns,0.941
 lsdm_top,power_mw,241.162
-lsdm_top,setup_slack_ns,0.084297
-lsdm_top,synth_cells,10962
+lsdm_top,setup_slack_ns,0.089076
+lsdm_top,synth_cells,10988
 lsdm_top,timed_endpoints,21854
-lsdm_top,wire_length_um,445181
+lsdm_top,wire_length_um,440565
 lsdm_top_eco,amps_per_lane_cycle,8
 lsdm_top_eco,bench_amps_per_cycle,24
 lsdm_top_eco,bench_cycles,26437
@@ -66,16 +66,16 @@ lsdm_top_eco,wire_length_um,446447
 lsdm_top_l4,bench_amps_per_cycle,32
 lsdm_top_l4,bench_cycles,26726
 lsdm_top_l4,bench_lanes,4
-lsdm_top_l4,cell_area_um2,3267.1
+lsdm_top_l4,cell_area_um2,3291.36
 lsdm_top_l4,core_area_um2,119614
 lsdm_top_l4,die_area_um2,214711
 lsdm_top_l4,excepted_endpoints,752
 lsdm_top_l4,exceptions,14
-lsdm_top_l4,hold_slack_ns,0.012649
+lsdm_top_l4,hold_slack_ns,0.01393
 lsdm_top_l4,max_delays_ns,0.941
 lsdm_top_l4,period_ns,0.941
 lsdm_top_l4,power_mw,261.293
-lsdm_top_l4,setup_slack_ns,0.04079
-lsdm_top_l4,synth_cells,11014
+lsdm_top_l4,setup_slack_ns,0.010894
+lsdm_top_l4,synth_cells,10992
 lsdm_top_l4,timed_endpoints,21838
-lsdm_top_l4,wire_length_um,475259
+lsdm_top_l4,wire_length_um,486806
