@@ -80,6 +80,10 @@ Already acknowledged       never carried out again. ``reg_ack`` rises
                            drops ``reg_req``.
 =========================  ==============================================
 
+A request counts as acknowledged once ``reg_ack`` has risen at the port. An
+acknowledge that the port's own reset holds low does not count, and that
+request is carried out from its start after the reset.
+
 An access that the host raises in the first ``reg_clk`` cycle after either
 reset ends is carried out as usual.
 
