@@ -102,7 +102,7 @@ them is inside the top. Each clock pin is timed with a BUFx2 driving it, as
 every input is. The roots of both trees stand about 30 um from their pins,
 at the foot of the middle channel (specification, section 7.4), and every
 pin of both trees, the partitions' included, sees a transition of at most
-75 ps at every corner (run ``held_requests``, check ``clock-slew``).
+75 ps at every corner (run ``cut_request``, check ``clock-slew``).
 
 The latencies below are the mean clock arrival at the registers, from the
 pin, in the functional mode. They are the figures that the port budgets
@@ -113,8 +113,8 @@ estimates (section 7).
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-dsp_clk     639        458        353
-reg_clk     300        215        166
+dsp_clk     634        450        344
+reg_clk     239        172        134
 ==========  =========  =========  =========
 
 Inside a partition, ``dsp_clk`` reaches the registers 292 ps after the
@@ -169,7 +169,7 @@ Lanes        Partition p                  Top, dsp_clk    Top, reg_clk
 
 Every chain holds at most 1,500 flops, and the room that is left on a chain
 takes the scan flops of a later ECO. The flops and the free room of every
-chain are listed below, from the scan stitching of run ``held_requests``.
+chain are listed below, from the scan stitching of run ``cut_request``.
 
 =====  ============  ========  ===================  ===============
 Lanes  Chains        Clock     Flops                Free
@@ -190,14 +190,14 @@ so a further ECO there has room for 13 flops on each.
 
 The power of the sustained workload run, in which the block gives 24
 amplitudes a cycle, is listed below at TT (sign-off, run
-``held_requests``).
+``cut_request``).
 
 ==========================  ===============  ===============
 Figure                      Partition (mW)   Block (mW)
 ==========================  ===============  ===============
-Total                       29.7             241.2
+Total                       29.7             241.1
 Macros                      22.4 (SRAMs)     238.0 (partitions)
-Clock network               1.83             1.44 (top's own)
+Clock network               1.83             1.37 (top's own)
 Leakage                     0.70             0.02 (top's own)
 ==========================  ===============  ===============
 
@@ -241,7 +241,7 @@ The four-lane block (specification, section 12) keeps the ports, pin
 edges, routing layers, clocks, resets, scan ports and register map of three
 lanes. ``INFO`` reads 0x0000_1404. It gives 32 amplitudes a cycle, so the
 chip's four streams of 128 amplitudes take 16 blocks instead of the 24 of
-three lanes. The figures of this section come from run ``held_requests``
+three lanes. The figures of this section come from run ``cut_request``
 unless another run is named.
 
 The outlines are listed below.
@@ -263,7 +263,7 @@ The hand-off views are built by ``make LANES=4 views`` in ``build/l4/views``
 with the file names of section 1, and ``make LANES=4 views-check`` reads them
 back as at three lanes. Each Liberty view was written in a session of its
 own corner. The cell names stay ``lsdm_part`` and ``lsdm_top``, so a chip
-holds the views of one lane count only. In run ``held_requests`` the
+holds the views of one lane count only. In run ``cut_request`` the
 read-back passed for the LEF, Liberty, SDC and GDS views of both levels.
 
 9.3 Pins
@@ -274,15 +274,15 @@ and east edges, M3 and M5 on the south edge), but every position moves with
 the larger outline, and the order of the pins along an edge is that of the
 router's pin placement for each lane count. A neighbor must therefore take
 the order of section 10 at four lanes and that of section 2 at three. The
-layouts of run ``held_requests`` moved the west and east pins of both tops
-against releases 1.x and 2.0, so the orders of those releases no longer
-hold. The span of each edge is listed below.
+west and east pins of both tops lie where the layouts of run
+``cut_request`` placed them, so the orders of releases 1.x and 2.0 do not
+hold for them. The span of each edge is listed below.
 
 =====  ====  ========================  ========================
 Edge   Pins  Three lanes (um)          Four lanes (um)
 =====  ====  ========================  ========================
-West   66    y 146.94 to 167.58        y 159.04 to 179.92
-East   66    y 150.78 to 163.74        y 161.49 to 175.93
+West   66    y 144.98 to 165.85        y 157.78 to 177.87
+East   66    y 150.40 to 163.64        y 162.00 to 176.41
 South  288   x 85.98 to 531.55         x 95.88 to 589.08
 =====  ====  ========================  ========================
 
@@ -295,12 +295,12 @@ the registers is listed below (sign-off, ``clocks``).
 ==========================  =========  =========  =========
 Clock                       SS (ps)    TT (ps)    FF (ps)
 ==========================  =========  =========  =========
-``dsp_clk``, block          742        532        411
-``reg_clk``, block          286        208        162
+``dsp_clk``, block          751        535        410
+``reg_clk``, block          282        204        159
 ``dsp_clk``, in partition   362        256        196
 ==========================  =========  =========  =========
 
-The workload's power at TT is 32.24 mW a partition and 261.29 mW for the
+The workload's power at TT is 32.24 mW a partition and 261.26 mW for the
 block, of which 257.89 mW is the eight partitions. The static drop is
 0.467% in a partition against its share of 0.8%, and 1.414% in the top
 against 2.2%, 1.88% of the 3% together (check ``ir-split``). Power, drop and

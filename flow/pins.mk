@@ -14,7 +14,7 @@ TOP_PINS     := $(TOP_VIEWS)/lsdm_top.pins.csv
 PART_PINS    := $(PART_DIR)/lsdm_part.pins.csv
 
 # Run whose build the committed tables describe
-PIN_ORDER_RUN ?= held_requests
+PIN_ORDER_RUN ?= cut_request
 
 # The tables are numbered under the section of the integration notes that
 # includes them, 2 at three lanes and 10 at four lanes.
