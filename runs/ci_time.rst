@@ -203,3 +203,13 @@ build folder, alone on the machine, CI passed all 26 steps (``26 passed, 0
 failed``) in 15 minutes 35 seconds, from 14:06:23 to 14:21:58, within the
 aim of 20 minutes. The three-lane top's function run was the longest step
 (933 s), then the four-lane top's (852 s).
+
+The landing CI of commit dbc5b4d, the last commit of the reset mends, passed
+in 922 s (15 minutes 22 seconds).
+
+On commit e35e691, in a fresh clone with an empty ``HOME`` and an empty
+build folder, alone on the machine, CI passed all 26 steps (``26 passed, 0
+failed``) in 18 minutes 11 seconds, from 18:14:22 to 18:32:33. The
+three-lane top's function run was the longest step (1,089 s), then the
+four-lane top's (1,004 s). The new run of the top bench of held requests
+runs in both.

@@ -317,3 +317,36 @@ timing, at each lane count.
   ``port_hold_stable`` has no planted fault that it sees first, the staging
   register's undefined word after power-up, the text reading of the RTL for
   the stitch, and the overflow count of global routing.
+
+8 Items closed
+==============
+
+The items below were closed in this run.
+
+============================================  ==============================================
+Item                                          Outcome
+============================================  ==============================================
+A request held through a reset after its      never carried out again; ``reg_ack`` rises
+acknowledge started a new access              again for it (interface specification,
+                                              section 2.1); the top bench fails before the
+                                              mend and passes after it at both lane counts
+``COMP_LOW`` staging cleared by a             kept through both resets; the same bench
+``dsp_clk`` reset                             checks the held and the late ``COMP_HIGH``
+Two synchronizers' first stages unpaired in   every ``lsdm_sync`` instance paired, checked
+the scan chains                               on the written chain lists by ``scan-chains``
+Flat timing derated the SRAMs by 5%           the partition's 10% in every flat session
+Checks of the register crossing, the          14 checks restored as bound assertions, 13
+control's access and counters and the         of them first on a fault of their own
+splitter's buffer removed                     (run ``assertions``, section 7)
+CI time against its aim of 20 minutes         15 minutes 35 seconds alone on the machine,
+                                              on commit b2d878e (run ``ci_time``, section 6)
+Document corrections                          the mode's sampling point, idle beats at
+                                              three lanes, reserved bits, the reset length
+                                              in cycles, and parity errors of words never
+                                              written
+============================================  ==============================================
+
+The mend of the first item set the register port's ``answered`` flop in a
+cycle where the port's own reset held ``reg_ack`` low, so a request cut by a
+``reg_clk`` reset in the first cycle of its access was lost when a
+``dsp_clk`` reset followed. Run ``cut_request`` mends it.

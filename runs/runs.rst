@@ -511,3 +511,58 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,267
      - 19,614
+   * - cut_request, partition, three lanes
+     - e35e691
+     - lsdm_part
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,251
+     - 39,139
+   * - cut_request, top, three lanes
+     - e35e691
+     - lsdm_top
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,196
+     - 19,023
+   * - cut_request, partition, four lanes
+     - e35e691
+     - lsdm_part_l4
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,697
+     - 52,871
+   * - cut_request, top, four lanes, place density 0.55
+     - 3e03f39
+     - lsdm_top_l4
+     - global route, one gcell edge over capacity, stopped
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - -
+   * - cut_request, top, four lanes
+     - e35e691
+     - lsdm_top_l4
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 3,291
+     - 19,617
