@@ -115,17 +115,17 @@ The layout's own figures of the tops are listed below against run
 ``held_requests``. The slack figures are the sign-off's, with extracted
 parasitics and the partitions' timing views, so they are estimates.
 
-========================  ==================  ==================  ==================  ==================
-Figure                    Three lanes, before Three lanes, now    Four lanes, before  Four lanes, now
-========================  ==================  ==================  ==================  ==================
-Flops of the top          4,551               4,551               4,551               4,551
-Routed cells of the top   19,634              19,023              19,614              19,617
-Cell area of the top      3,270 um2           3,196 um2           3,267 um2           3,291 um2
-Setup slack at SS         +84.3 ps            +89.1 ps            +40.8 ps            +10.9 ps
-Hold slack at FF          +13.4 ps            +12.5 ps            +12.6 ps            +13.9 ps
-Overflow, global route    0                   0                   0                   0
-DRC violations            0                   0                   0                   0
-========================  ==================  ==================  ==================  ==================
+========================  ====================  ==================  ====================  ==================
+Figure                    Three lanes, before   Three lanes, now    Four lanes, before    Four lanes, now
+========================  ====================  ==================  ====================  ==================
+Flops of the top          4,551                 4,551               4,551                 4,551
+Routed cells of the top   19,634                19,023              19,614                19,617
+Cell area of the top      3,270 um2             3,196 um2           3,267 um2             3,291 um2
+Setup slack at SS         +84.3 ps              +89.1 ps            +40.8 ps              +10.9 ps
+Hold slack at FF          +13.4 ps              +12.5 ps            +12.6 ps              +13.9 ps
+Overflow, global route    0                     0                   0                     0
+DRC violations            0                     0                   0                     0
+========================  ====================  ==================  ====================  ==================
 
 The four-lane top's worst setup path now runs from ``map_ready`` to
 ``u_assembler.available[0]`` (+10.9 ps, +2.8 ps flat). The routed tops are
