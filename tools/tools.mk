@@ -49,6 +49,11 @@ SIMULATOR         := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
 export SIMULATOR
 
+# Random start of every register and memory below one module, in two states.
+# The runs fill in {seed} and {module}.
+SIMULATOR_RANDOM_START := --two-state=random:{seed} --two-state-module {module}
+export SIMULATOR_RANDOM_START
+
 # =============================================================================
 # Equivalence
 # =============================================================================
