@@ -298,6 +298,23 @@ reset-x-final: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	$(RESET_X) --level part --netlist $(PART_DIR)/final.v --work $(RESET_X_DIR)/part.final
 	$(RESET_X) --level top --netlist $(TOP_DIR)/final.v $(PART_DIR)/final.v --work $(RESET_X_DIR)/top.final
 
+# Every bench run of the top from random start states of the RTL. The runs
+# must refuse an RTL copy whose spine reset is never driven before their
+# verdict on the design counts.
+RANDOM_START      := python3 tests/random_start/run_random_start.py --lanes $(LANES) --eco-src $(ECO_SRC)
+RANDOM_START_DIR  := $(BUILD)/random_start
+RANDOM_START_JOBS ?= 2
+
+.PHONY: random-start
+random-start: $(ECO_SRC)/applied
+	mkdir -p $(RANDOM_START_DIR)
+	status=0; $(RANDOM_START) --bad-case --jobs $(RANDOM_START_JOBS) --work $(RANDOM_START_DIR)/bad \
+	  > $(RANDOM_START_DIR)/bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(RANDOM_START_DIR)/bad.log; \
+	  echo "random-start: the bad case was not refused (exit $$status)"; exit 1; fi; \
+	echo "random-start: the bad case was refused: $$(tail -n 1 $(RANDOM_START_DIR)/bad.log)"
+	$(RANDOM_START) --jobs $(RANDOM_START_JOBS) --work $(RANDOM_START_DIR)/design
+
 # =============================================================================
 # Model and testbench
 # =============================================================================
@@ -493,7 +510,7 @@ slvt-share: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 # which reads the reports, comes last. SIGNOFF_FLAGS=--release gives the
 # release run.
 OWN_CHECKS := check-floorplan check-256x64 slvt-share scan-check-part scan-check-top scan-chains \
-  reset-x-final flat-timing clock-slew latency views-check pin-order \
+  reset-x-final random-start flat-timing clock-slew latency views-check pin-order \
   $(if $(LEVEL_SUFFIX),,part-frozen)
 
 # The own checks share no output, so OWN_JOBS of them may run at once.
