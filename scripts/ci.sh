@@ -89,9 +89,13 @@ step lock                signoff lock
 step eco_source          make BUILD="$BUILD" eco-src
 
 # The model writes its cases under the build folder and compares them with
-# the committed ones, so it runs beside the benches that read those.
+# the committed ones, so it runs beside the benches that read those. The
+# top's bench runs from random start states follow, at both lane counts,
+# about a minute each. They read the patched copy that the first steps made.
 model_lane() {
   step model             make BUILD="$BUILD" model-check
+  step random_start      make BUILD="$BUILD" ECO_SRC_READY=1 random-start
+  step random_start_l4   make LANES=4 BUILD="$BUILD/l4" ECO_SRC_READY=1 random-start
 }
 
 # =============================================================================
