@@ -213,3 +213,24 @@ failed``) in 18 minutes 11 seconds, from 18:14:22 to 18:32:33. The
 three-lane top's function run was the longest step (1,089 s), then the
 four-lane top's (1,004 s). The new run of the top bench of held requests
 runs in both.
+
+The landing CI of commit ee303ed, the last commit of run ``cut_request``,
+passed in 1,027 s (17 minutes 7 seconds).
+
+The machine was then replaced. On the new one, each of the two runs below
+was made with ``bash .ci/run`` in a fresh clone with an empty ``HOME`` and an
+empty build folder, alone on the machine.
+
+===========  =====  =============================  ============  ======================
+Commit       Steps  Result                         Time          Longest step
+===========  =====  =============================  ============  ======================
+60a3ca1      28     ``28 passed, 0 failed``        30 min 7 s    top function, 1,806 s
+ee303ed      26     ``26 passed, 0 failed``        29 min 37 s   top function, 1,776 s
+===========  =====  =============================  ============  ======================
+
+Commit 60a3ca1 adds the bench runs from random starts in the model lane,
+which took 176 s at three lanes and 169 s at four, after the model's 205 s.
+They added 30 s to the whole. The function runs took about 1.6 times as
+long as on commit e35e691 on the old machine (1,776 s against 1,089 s for
+the top's), so CI on this machine is above the aim of 20 minutes with or
+without the new steps.
