@@ -111,11 +111,52 @@ are the locked testbench's two ``resets`` runs and its ``registers`` run,
 and the five runs of the bench of held requests. None of them requires an
 output beat.
 
-4 Not covered
+4 Sign-off from a clean checkout
+================================
+
+``make signoff SIGNOFF_JOBS=6 OWN_JOBS=2`` ran in a fresh clone of commit
+60e24b9 beside the folder of the locked limits, with an empty build folder,
+alone on the machine from 02:01 to 05:42 (3 hours 40 minutes). It rebuilt both levels at both lane
+counts to GDS and their views, ran the sign-off command on every level and
+every own check at both lane counts, ``random-start`` among them, and ended
+with exit status 0. The verdicts are listed below.
+
+================  ==========================================================
+Level             Verdict
+================  ==========================================================
+``lsdm_part``     SIGNOFF PASS, 29 passed
+``lsdm_top``      SIGNOFF PASS, 31 passed
+``lsdm_part_l4``  SIGNOFF PASS, 29 passed
+``lsdm_top_l4``   SIGNOFF PASS, 31 passed
+================  ==========================================================
+
+The ``lock`` check applied this time, because the clone lay beside the
+locked limits, and it passed at every level. Every figure of the four
+sign-off reports equals the record of run ``cut_request``
+(``runs/signoff.csv``), so the layouts rebuilt from the clean checkout give
+the same results, and the layout pictures of run ``cut_request``
+(``runs/images/cut_request_top_routed.png`` and
+``runs/images/cut_request_top_l4_routed.png``) show them. The sign-off and
+the own checks printed these lines among others.
+
+::
+
+   SIGNOFF PASS lsdm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsdm_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS lsdm_part_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsdm_top_l4: 31 passed; not applicable: frozen, antenna, rebuilt
+   random_start: lsdm_top, 3 lanes: 68 runs from start states 1 to 4, 68 passed, 0 failed, 0 without a verdict
+   random_start: lsdm_top, 4 lanes: 68 runs from start states 1 to 4, 68 passed, 0 failed, 0 without a verdict
+   ir-split: 2.228% of 3.0% over 2 levels, 0 misses
+
+The run was not made with the release bars, so it is not a release.
+
+5 Not covered
 =============
 
 * The check catches a lost reset only from starts in which the register
   differs from its reset value. For the spine's reset that is three of the
   four seeds, and for another single bit about half of them.
-* No RTL, constraint or layout file changed, so no layout or sign-off
-  command run was made for this record.
+* CI on this machine took 30 minutes 7 seconds with the new steps, against
+  29 minutes 37 seconds without them, both above the aim of 20 minutes
+  (run ``ci_time``).

@@ -566,3 +566,47 @@ constraints. A dash marks a figure that the stage does not give.
      - 0
      - 3,291
      - 19,617
+   * - random_start, partition, three lanes
+     - 60e24b9
+     - lsdm_part
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,251
+     - 39,139
+   * - random_start, top, three lanes
+     - 60e24b9
+     - lsdm_top
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 3,196
+     - 19,023
+   * - random_start, partition, four lanes
+     - 60e24b9
+     - lsdm_part_l4
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,697
+     - 52,871
+   * - random_start, top, four lanes
+     - 60e24b9
+     - lsdm_top_l4
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 3,291
+     - 19,617
