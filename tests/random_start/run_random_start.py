@@ -83,10 +83,10 @@ def read_level(lanes, eco_src, bad_case, work):
     # other than its top (its packages and SRAM model)
     main_top = design["bench"]["top"]
     main_files = [project_path(name, eco_src) for name in design["bench"]["files"]]
-    shared = [path for path in main_files if path.exists() and main_top not in MODULE.findall(path.read_text())]
+    common = [path for path in main_files if path.exists() and main_top not in MODULE.findall(path.read_text())]
     benches = [(main_top, main_files, design["bench"]["plusargs"])]
     for extra in config.get("extra_bench", []):
-        benches.append((extra["top"], shared + [ROOT / name for name in extra["files"]], extra["plusargs"]))
+        benches.append((extra["top"], common + [ROOT / name for name in extra["files"]], extra["plusargs"]))
 
     for path in rtl + [path for _, files, _ in benches for path in files]:
         if not path.exists():
